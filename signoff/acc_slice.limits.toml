@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 1.5 }
+
+# Outline at the specification's 54% utilization: the synthesized cells, every flop
+# as a scan flop, and the eight register files, over 0.54, with the die margin.
+[[goal]]
+figure = "die_area_um2"
+max = 10600

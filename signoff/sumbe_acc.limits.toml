@@ -48,3 +48,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_sustained_rate"
 min = 7.0
+
+# Outline of eight slices at 54%, channels of 10 um and a spine of 60 um at
+# 2.5:1 (about 569 x 228 um); a lower spine gives less.
+[[goal]]
+figure = "die_area_um2"
+max = 130000
