@@ -85,7 +85,7 @@ The plan was broken against concrete cases worked through it step by step: area 
    * - DR-15
      - The SRAM view is typical only. Timed at SS with only the 10% derate its clock to data is 240 ps, while the kit's flops are 1.49 times slower at SS than at TT. A macro that slows alike reads in 325 ps, so the S1 read path would be signed off 85 ps short.
      - medium
-     - The grade set-up scales the macro's view by the worst entries of the kit's ``DFFHQNx1`` tables (SS 1.585, FF 0.673 against TT) and adds 1.15 late and 0.90 early. The delays are derated 1.823 late at SS and 0.606 early at FF, and the setup and hold checks 1.823 at SS and 1.15 at FF.
+     - The grade set-up scales the macro's view by the worst entries of the kit's ``DFFHQNx1`` tables (SS 1.585, FF 0.673 against TT) and adds 1.155 late (the 10% typical-view margin times 5% aging) and 0.90 early. The delays are derated 1.831 late at SS and 0.606 early at FF, and the setup and hold checks 1.831 at SS and 1.155 at FF.
      - Run record Slice sign-off (worst setup +31.3 ps in the last passing run, on a macro read path, an estimate) and the top's sign-off.
    * - DR-16
      - The tile base had no defined effect, so a tile whose base changed could be drained with offset coordinates or with a bare label, and the testbench could check neither.

@@ -251,7 +251,7 @@ After ``rst_n`` rises the reset needs two edges in the synchronizer, one in the 
 Grade set-up
 ------------
 
-The grade set-up is written by a script from the installed kit at build time. It only adds derates and tightens limits, so the kit's decks apply unchanged.
+The grade set-up is written by a script from the installed kit at build time. It only adds derates and tightens limits, so the kit's decks apply unchanged. Derates that stack compose as products, never as sums: aging on top of OCV gives 1.05 x 1.05 = 1.1025 on every cell's late delay, and aging on top of the typical-view margin gives 1.10 x 1.05 = 1.155 over the register files' corner factor.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ The grade set-up is written by a script from the installed kit at build time. It
    * - Item
      - Value
    * - Cell delays, late
-     - 1.10 (5% OCV and 5% aging)
+     - 1.1025 (1.05 for OCV times 1.05 for aging)
    * - Cell delays, early
      - 0.95
    * - Net delays, late and early
@@ -268,9 +268,9 @@ The grade set-up is written by a script from the installed kit at build time. It
    * - Corner factor from ``DFFHQNx1``, SS and FF
      - 1.585 and 0.673
    * - Macro delays on the typical view, late and early
-     - 1.823 and 0.900 at SS, 1.150 and 0.606 at FF
+     - 1.831 and 0.900 at SS, 1.155 and 0.606 at FF
    * - Macro setup and hold checks on the typical view
-     - 1.823 at SS, 1.15 at FF
+     - 1.831 at SS, 1.155 at FF
    * - Maximum transition, data and clock
      - 90 ps and 60 ps
    * - Maximum fanout
@@ -278,7 +278,7 @@ The grade set-up is written by a script from the installed kit at build time. It
    * - Clock uncertainty, setup and hold
      - 35 ps and 8 ps
 
-The macro's Liberty has only a typical view. The grade set-up scales it to SS and FF by the ratio of the kit's ``DFFHQNx1`` clock-to-output delays against TT, taking the worst entry of the whole table for each corner: 1.585 at SS (the table runs from 1.414) and 0.673 at FF (up to 0.731). The late factor of 1.15 then adds OCV, aging and the typical-only margin on top, so the macro's delays are derated by 1.823 at SS and 0.606 at FF, and its setup and hold checks by 1.823 and 1.15. A factor that would make the macro faster than its typical view is held at 1, so the early derate at SS is 0.90 and the late derate at FF is 1.15. The worst entry is taken rather than the median because nothing tells at which slew and load the macro's own read path sits. All SRAM figures below are estimates because they rest on this scaled typical view.
+The macro's Liberty has only a typical view. The grade set-up scales it to SS and FF by the ratio of the kit's ``DFFHQNx1`` clock-to-output delays against TT, taking the worst entry of the whole table for each corner: 1.585 at SS (the table runs from 1.414) and 0.673 at FF (up to 0.731). The typical-view margin of 10% and aging then multiply the late factor by 1.155, and the margin alone takes 10% off the early one, so the macro's delays are derated by 1.831 at SS and 0.606 at FF, and its setup and hold checks by 1.831 and 1.155. A factor that would make the macro faster than its typical view is held at 1, so the early derate at SS is 0.90 and the late derate at FF is 1.155. The worst entry is taken rather than the median because nothing tells at which slew and load the macro's own read path sits. All SRAM figures below are estimates because they rest on this scaled typical view.
 
 .. list-table:: Macro timing after scaling
    :header-rows: 1
@@ -288,16 +288,16 @@ The macro's Liberty has only a typical view. The grade set-up scales it to SS an
      - SS
      - FF
    * - Clock to read data (218 ps typical), late and early
-     - 397 ps and 196 ps
-     - 251 ps and 132 ps
+     - 399 ps and 196 ps
+     - 252 ps and 132 ps
    * - Setup and hold (50 ps typical)
-     - 91 ps
+     - 92 ps
      - 58 ps
    * - ``DFFHQNx1`` clock to output, early
      - 75 ps
      - 36 ps
 
-The macro clock pins are taken from an earlier tap of the slice's tree. We planned that tap about 50 ps ahead of the flops, so that at SS a macro input needs 91 - 50 = 41 ps of hold, which the launching flop's 75 ps covers. The register files' clock pins are then the earliest sinks of the whole block, and with a 50 ps lead the skew through the hierarchy came to 100.1 ps against its 100 ps limit (runs/ record of the top sign-off). The tap is now aimed 25 ps ahead and lands 4 to 15 ps ahead, because the taps near the macros are coarse, and the flow's hold repair buffers the macro inputs that the smaller lead leaves short.
+The macro clock pins are taken from an earlier tap of the slice's tree. We planned that tap about 50 ps ahead of the flops, so that at SS a macro input needs 92 - 50 = 42 ps of hold, which the launching flop's 75 ps covers. The register files' clock pins are then the earliest sinks of the whole block, and with a 50 ps lead the skew through the hierarchy came to 100.1 ps against its 100 ps limit (runs/ record of the top sign-off). The tap is now aimed 25 ps ahead and lands 4 to 15 ps ahead, because the taps near the macros are coarse, and the flow's hold repair buffers the macro inputs that the smaller lead leaves short.
 
 The read path into S1 is the tightest in the slice. From the flops' clock edge the data arrives at 397 - 50 = 347 ps at SS, which leaves 1,176 - 35 - 347 = 794 ps for the forwarding mux, the 32-bit add, saturation and the S2 setup. The loop from S2 has 1,176 - 35 - 87 = 1,054 ps for the same logic. At sign-off the read path is the slice's worst setup path, at +28.3 ps from bank 3 into ``u_pipe0.s2_word``, an estimate like every figure that rests on the macro's view.
 

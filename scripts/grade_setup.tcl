@@ -9,8 +9,7 @@ set libraries [expr {[info exists env(PLATFORM_DIR)] ? $env(PLATFORM_DIR) : "$fl
 set ocv 0.05
 set aging 0.05
 set net_ocv 0.05
-set typical_view_late 1.15                     ;# on top of the corner scaling
-set typical_view_early 0.90
+set typical_view_margin 0.10                  ;# on top of the corner scaling
 set data_transition_ps 90
 set clock_transition_ps 60
 set reference_cell DFFHQNx1_ASAP7_75t_R
@@ -79,7 +78,10 @@ foreach macro $typical_only {
 
 # Scale the typical view to the corner, then add the margin. A factor that would bring the macro toward
 # the typical corner is held at 1, so no corner is easier than the typical view with its margin.
-proc round3 {value} { format %.3f $value }
+# Derates compose as products: aging on top of OCV, and aging on top of the typical-view margin.
+proc round3 {value} { format %.4f $value }
+set typical_view_late [expr {(1 + $typical_view_margin) * (1 + $aging)}]
+set typical_view_early [expr {1 - $typical_view_margin}]
 set macro_derates {}
 foreach {role factor} [list slow $ss_factor typical 1.0 fast $ff_factor] {
     set late [round3 [expr {max($factor, 1.0) * $typical_view_late}]]
@@ -93,7 +95,7 @@ dict for {role values} $macro_derates {
 }
 
 # WRITE
-set cell_late [round3 [expr {1 + $ocv + $aging}]]
+set cell_late [round3 [expr {(1 + $ocv) * (1 + $aging)}]]
 set cell_early [round3 [expr {1 - $ocv}]]
 set net_late [round3 [expr {1 + $net_ocv}]]
 set net_early [round3 [expr {1 - $net_ocv}]]
