@@ -53,6 +53,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   CTS_ARGS='$(CTS_ARGS) $(CTS_TOOL_ARGS)' \
+  TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # $(1): ORFS targets
