@@ -352,7 +352,7 @@ if {$level eq "acc_slice"} {
   }
   result [expr {[llength $slices] == 8 && [llength $macros] == 8}] "macros: [llength $slices] acc_slice of [llength $macros]"
   set aspect [expr {$die_width / $die_height}]
-  result [expr {$aspect >= 2.2 && $aspect <= 2.8}] [format "aspect %.2f:1 (2.2 to 2.8)" $aspect]
+  result [expr {$aspect >= 2.45 && $aspect <= 2.55}] [format "aspect %.2f:1 (2.45 to 2.55)" $aspect]
 
   # The upper row is mirrored so that its ports face the spine.
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]

@@ -162,6 +162,11 @@ dict for {name entries} $macros {
 }
 detailed_placement
 
+# CLOCK TRUNKS
+# Registers and gates come off the trunks onto leaf buffers, and the trunks
+# keep to M5 and M6 from here on.
+source $::env(TRUNK_LAYERS_TCL)
+
 # TIMING AFTER THE TREE
 # The constraints are read again with the tree built, so that port budgets
 # count from the mean arrival at the registers. 1_2_yosys.sdc is the

@@ -1,9 +1,10 @@
 # OUTLINE FROM THE SYNTHESIZED AREA
 # Core area = (cells after the scan swap + macros) / utilization, at the
-# planned aspect of 124 by 78 um. The core is never narrower than the four
+# planned aspect of 128.2 by 75.1 um, which puts eight slices, their
+# channels and the spine at 2.5:1. The core is never narrower than the four
 # macro pairs and the channel between the halves.
 set utilization 0.54
-set aspect [expr {124.0 / 78.0}]
+set aspect [expr {128.2 / 75.1}]
 set margin 2.16                     ;# die to core: 8 rows, 40 sites
 set macro_pair_width [expr {2 * 8.36 + 10.0}]
 set center_channel 14.0

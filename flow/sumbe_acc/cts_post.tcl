@@ -7,6 +7,12 @@ source $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK TRUNKS
+# Registers and gates come off the trunks onto leaf buffers ahead of the
+# lead below, and the trunks keep to M6 and M7 from here on. The lead's pad
+# buffers join the trunks, so the layers are set again after them.
+source $::env(TRUNK_LAYERS_TCL)
+
 # LEAD OF THE CAPTURE REGISTERS
 # Top registers that capture from a slice must clock 0 to 40 ps ahead of the
 # slice's flops, because their wires from the slice are too short to cover
@@ -48,6 +54,7 @@ foreach slice [slice_instances] {
 }
 utl::info FLW 955 "clock lead: $pads pad buffers ahead of the slices"
 detailed_placement
+source $::env(TRUNK_LAYERS_TCL)
 estimate_parasitics -placement
 
 # TIMING REPAIR
