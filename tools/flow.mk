@@ -54,6 +54,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   CTS_ARGS='$(CTS_ARGS) $(CTS_TOOL_ARGS)' \
   TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl \
+  LAYOUT_PARTS_TCL=$(CURDIR)/tools/layout_parts.tcl \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # $(1): ORFS targets
