@@ -31,6 +31,9 @@ export POST_PDN_TCL = $(DESIGN_DIR)/pin_access.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement weights nets but keeps none of its own buffers,
+# which the later repairs would size and place better.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 

@@ -47,3 +47,6 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$core_right + $marg
 
 puts [format "outline: cells %.1f um2 (flops as scan flops), macros %.1f um2, core %.2f x %.2f um at %.1f%%" \
   $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+# REPAIR SETTINGS
+source $::env(LAYOUT_PARTS_TCL)

@@ -45,6 +45,9 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement weights nets but keeps none of its own buffers,
+# which the later repairs would size and place better.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 

@@ -33,3 +33,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 utl::info FLW 902 [format "Slice %.3f x %.3f um, die %.3f x %.3f um (%.2f:1)" \
   $slice_width $slice_height $die_width $die_height [expr {$die_width / $die_height}]]
+
+# REPAIR SETTINGS
+source $::env(LAYOUT_PARTS_TCL)
