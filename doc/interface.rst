@@ -95,6 +95,11 @@ The block has one clock domain, so reset acts on all of it at once.
 
 ``scan_out`` shows no function in functional mode and may take any value.
 
+Test mode
+---------
+
+With ``test_mode`` high, every register of the block is clocked by ``scan_clk`` and ``clk`` has no effect. ``clk`` must be stopped in test mode, and it may be held at either level. ``test_mode`` may change only while ``rst_n`` is low, because the clock select is not glitch-free. Every clock gate is open in test mode, so a register behind a gate takes its input at every ``scan_clk`` edge and the ports show no defined function, apart from the reset. After ``rst_n`` rises in test mode, ``west_ready`` rises after as many ``scan_clk`` edges as it takes ``clk`` edges in functional mode.
+
 Slice ports
 -----------
 
@@ -125,8 +130,14 @@ Port                Width     Dir    Meaning
 
 R is ``ROWS_PER_SLICE``. The product ports have no ready. A port delivers at most one entry a cycle, a product's coordinate appears at most once in one cycle across both ports, and the marker arrives on both ports after the products ahead of it.
 
-The slice starts its drain in the cycle in which the marker stands in the last pipe stage (S2) of both ports, since every product ahead of it has then been written. ``drain_idle`` falls in the cycle after that and rises once every row has been read, every touched flag cleared and every beat sent. It is high after reset.
+The slice starts its drain in the cycle in which the marker stands in the last pipe stage (S2) of both ports, since every product ahead of it has then been written. ``drain_idle`` falls in the cycle after that and rises once every row has been read, every touched flag cleared and every beat sent. It is high after reset. The top sends no entry to a slice while its ``drain_idle`` is low, so a slice starts a drain only from idle.
 
-The head row is the lowest row of this drain not yet sent. ``drain_len`` and ``drain_ready`` are valid together. When ``drain_ready`` is high in cycle t, a ``drain_go`` sampled at any edge e of t+2 or later is served: beat j of the head row is shown in cycle e+2+j, with ``drain_valid`` high, for every beat of the row. ``drain_ready`` falls in the cycle after the go is sampled, and ``drain_len`` then moves to the next row. The top never sends a go while ``drain_ready`` is low, and never a second go to a slice within four cycles of the first.
+Each bank is one two-port register file, whose read enable sets most of its power. A bank is read only for a product in the first pipe stage (S0) of its port, or by the drain. In any cycle in which ``drain_idle`` is high and neither product port has carried an entry in the four cycles before, no bank is read.
+
+The head row is the lowest row of this drain not yet sent. ``drain_len`` and ``drain_ready`` are valid together. When ``drain_ready`` is high in cycle t, a ``drain_go`` sampled at any edge e of t+2 or later is served: beat j of the head row is shown in cycle e+2+j, with ``drain_valid`` high, for every beat of the row. ``drain_ready`` falls in cycle e+1, and ``drain_len`` belongs to the next row from cycle e+3. The top never sends a go while ``drain_ready`` is low, and never a second go to a slice within four cycles of the first.
+
+``drain_len`` is zero while ``drain_idle`` is high. During a drain it is either zero, while the slice has not yet looked up the head row, or the number of beats of the head row, never another value.
+
+The slice reads a row one word address a cycle, lowest first, and skips the addresses that hold no touched pair (word address w holds pairs 8w to 8w+7, one in each bank). It raises ``drain_ready`` for the head row once the row can no longer run dry, which is when N - 4 <= floor((P + N) / 4), where N is the number of the row's addresses still to read and P the number of its pairs already read. The first row of a drain is read from the cycle in which the drain starts, so its ``drain_ready`` rises in the cycle in which ``drain_idle`` falls if the rule holds before any read, and k cycles later if it takes k reads. A first row with five touched addresses or fewer is ready at once.
 
 The tightest case is a head row whose touched pairs all sit in one bank at eight word addresses. Its reads take eight cycles, and the slice raises ``drain_ready`` no later than cycle 14 after the top's marker handshake when the marker reached the slice without contention.
