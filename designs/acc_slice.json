@@ -56,7 +56,8 @@
       "+test=reset +seed=2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=case +case=tests/cases/short_reset_pulses.beats"
+      "+test=case +case=tests/cases/short_reset_pulses.beats",
+      "+test=test_mode +seed=1"
     ],
     "data": [
       "tests/cases"

@@ -32,7 +32,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -60,7 +60,8 @@
       "+test=reset +seed=2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=case +case=tests/cases/short_reset_pulses.beats"
+      "+test=case +case=tests/cases/short_reset_pulses.beats",
+      "+test=test_mode +seed=1"
     ],
     "data": [
       "tests/cases"

@@ -97,6 +97,14 @@ package sumbe_acc_stimulus_pkg;
         stage(row, 16 * word + 2 * bank + (word % 2), value_base + word);
     endfunction
 
+    // Five touched word addresses, the most that let a drain's first row be ready at once. The
+    // three empty ones start at first_empty.
+    function void five_word_row(int row, int first_empty, int value_base);
+      for (int word = 0; word < 8; word++)
+        if ((word - first_empty + 8) % 8 >= 3)
+          stage(row, 16 * word + 2 * word + (row % 2), value_base + word);
+    endfunction
+
     function void dense_row(int row);
       for (int col = 0; col < 128; col++)
         stage(row, col, random_value());

@@ -7,9 +7,14 @@ module sumbe_acc_tb;
   localparam int TILE_ROWS = sumbe_pkg::TILE_ROWS;
   localparam int STOP_AFTER_ERRORS = 4;
 
-  // CLOCK
+  // CLOCKS
+  localparam real SCAN_PERIOD_NS = 10.0;
+
   real         period_ns = 1.176;
   logic        clk = 1'b0;
+  bit          clk_stopped = 1'b0;   // clk holds its level
+  logic        scan_clk = 1'b0;
+  logic        test_mode = 1'b0;
   logic        rst_n = 1'b1;
   int unsigned seed = 1;
   string       test = "";
@@ -18,8 +23,8 @@ module sumbe_acc_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
-      #(period_ns / 2.0) clk = 1'b0;
+      #(period_ns / 2.0) if (!clk_stopped) clk = 1'b1;
+      #(period_ns / 2.0) if (!clk_stopped) clk = 1'b0;
     end
   end
 
@@ -41,9 +46,9 @@ module sumbe_acc_tb;
 
   sumbe_acc dut (
     .clk             (clk),
-    .scan_clk        (1'b0),
+    .scan_clk        (scan_clk),
     .rst_n           (rst_n),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (40'd0),
     .scan_out        (scan_out),
@@ -296,6 +301,11 @@ module sumbe_acc_tb;
       stimulus.one_bank_row(row, row, 1000 * row);
     marker_and_wait(QUIET_CYCLES);
 
+    // every slice's first row at five word addresses
+    for (int row = 0; row < 8; row++)
+      stimulus.five_word_row(row, row, 500 * row);
+    marker_and_wait(QUIET_CYCLES);
+
     // one slice busy, its neighbours empty
     for (int row = 3; row < TILE_ROWS; row += 8)
       stimulus.one_bank_row(row, $urandom_range(7, 0), row);
@@ -459,6 +469,73 @@ module sumbe_acc_tb;
     wait_tiles(stimulus.markers);
   endtask
 
+  // TEST MODE
+  // The clock gates are open in test mode, so only the reset is checked there: west_ready must
+  // rise after as many scan_clk edges as it takes clk edges in functional mode. clk is stopped low
+  // and then high, since a clock select that still let clk through would hold the clock high.
+  localparam int READY_EDGES_LIMIT = 400;
+
+  task automatic scan_cycles(int count);
+    repeat (count) begin
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b0;
+    end
+  endtask
+
+  // Edges of the running clock from rst_n rising to west_ready high.
+  task automatic count_ready_edges(bit on_scan_clk, output int edges);
+    edges = 0;
+    while (west_ready !== 1'b1) begin
+      if (edges == READY_EDGES_LIMIT)
+        finish_run($sformatf("west_ready still low %0d %s edges after reset", edges, on_scan_clk ? "scan_clk" : "clk"));
+      if (on_scan_clk)
+        scan_cycles(1);
+      else begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end
+      edges++;
+    end
+  endtask
+
+  task automatic run_test_mode();
+    int functional_edges;
+    int scan_edges;
+
+    stimulus.uniform_beats(20);
+    marker_and_wait();
+
+    // reference count in functional mode
+    drop_reset();
+    raise_reset(4);
+    count_ready_edges(1'b0, functional_edges);
+
+    for (int level = 0; level < 2; level++) begin
+      // test_mode changes only while rst_n is low
+      @(posedge clk);
+      #(period_ns * (level ? 0.25 : 0.75)) clk_stopped = 1'b1;
+      rst_n = 1'b0;
+      #(period_ns) test_mode = 1'b1;
+      scan_cycles(4);
+      #(SCAN_PERIOD_NS * 0.3) rst_n = 1'b1;
+      count_ready_edges(1'b1, scan_edges);
+      $display("test mode, clk held at %0d: west_ready rose %0d scan_clk edges after reset, %0d clk edges in functional mode",
+               level, scan_edges, functional_edges);
+      if (scan_edges != functional_edges)
+        finish_run("reset in test mode took another number of edges than in functional mode");
+
+      // back to functional mode
+      #(SCAN_PERIOD_NS) rst_n = 1'b0;
+      #(SCAN_PERIOD_NS) test_mode = 1'b0;
+      clk_stopped = 1'b0;
+      stimulus.stage(level, 3, 1);
+      stimulus.flush();
+      raise_reset(4);
+      check_first_beat_after_reset();
+      marker_and_wait();
+    end
+  endtask
+
   // CASE FILE
   // Beat lists in the reference model's text form. "I n" adds n idle cycles before the next beat,
   // and "R wait low" drops rst_n for low cycles once wait cycles have passed after the last beat.
@@ -597,6 +674,7 @@ module sumbe_acc_tb;
       "reset":      run_reset();
       "random":     run_random();
       "case":       run_case();
+      "test_mode":  run_test_mode();
       default:      finish_run({"unknown test ", test});
     endcase
 
