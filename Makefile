@@ -11,15 +11,7 @@ include tools/flow.mk
 .PHONY: handoff synth floorplan place cts route final views report picture signoff ci-flow grade FORCE
 .DELETE_ON_ERROR:
 
-# HAND-OFF
-# Both levels to GDS with their views: GDS, LEF, Liberty for each corner,
-# netlist, SPEF and SDC, gathered in build/handoff.
-HANDOFF := $(BUILD)/handoff
-handoff:
-	$(MAKE) LEVEL=acc_slice views
-	$(MAKE) LEVEL=sumbe_acc views
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/acc_slice/views/acc_slice* $(BUILD)/sumbe_acc/views/sumbe_acc* $(HANDOFF)/
+include scripts/handoff.mk
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
