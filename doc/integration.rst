@@ -1,12 +1,14 @@
 Sumbe-ACC integration notes
 ===========================
 
-Sumbe-ACC takes the sparse products of one tensor core's multiplier array on its west port, sums them into a tile of INT32 accumulators, and sends the tile on its east port as compacted rows. The chip carries four blocks, one per sparse tensor core. Each has separate pins and shares no logic with the others. The port behaviour is specified in the Sumbe-ACC interface document, and these notes give what the chip must provide around it.
+Sumbe-ACC takes the sparse products of one tensor core's multiplier array on its west port, sums them into a tile of INT32 accumulators, and sends the tile on its east port as compacted rows. The chip carries four blocks, one per sparse tensor core. Each has its own pins and shares no logic with the others, so everything below applies to each of the four instances on its own. The port behaviour is specified in the Sumbe-ACC interface document, and these notes give what the chip must provide around it.
 
-Footprint and pins
-------------------
+Each figure names the run that made it. Unless stated otherwise these are runs on the layouts of commit ff9a382: top sign-off 3 (the database of top run 14, with the slice of slice run 8 beneath it), slice sign-off 5, and the project's flat timing and scan shift checks on the same builds. Figures that rest on the register files' typical-only Liberty view are marked as estimates.
 
-The block is 551.88 x 233.01 um (2.37:1). Its eight slices are 128.30 x 82.08 um each, in two rows about a 60 um spine that runs west to east at mid-height. The spine was planned at 45 um and raised to 60 um after the wiring of the block's front end overflowed in detailed routing. The block uses M1 to M7 for signals and M8 and M9 for its grid, which covers the whole block, so chip signals are routed around it.
+Footprint, layers and orientation
+---------------------------------
+
+The block is 551.88 x 233.01 um (2.37:1, top run 14). Its eight slices are 128.30 x 82.08 um each, in two rows about a 60 um spine that runs west to east at mid-height. The signal pins sit on the west and east edges between y = 88.4 and 144.6 um, and the clock and test pins at the middle of the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -28,53 +30,116 @@ The block is 551.88 x 233.01 um (2.37:1). Its eight slices are 128.30 x 82.08 um
      - ``clk``, ``scan_clk``, ``test_mode``, ``scan_en``
      - 4
      - M7 (``scan_en`` on M5)
-   * - Top of the block
-     - ``VDD``, ``VSS`` (M9 straps)
-     -
+   * - Whole block
+     - ``VDD``, ``VSS``
+     - 201 straps
      - M9
 
-Port timing
------------
-
-All functional ports are timed against ``clk`` at 850 MHz (1.176 ns) with 35 ps of setup and 8 ps of hold uncertainty.
+The block takes every metal layer over its whole outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 28 30
+   :widths: 20 80
 
-   * - Ports
-     - Dir
-     - Chip's side
-     - Block's side
-   * - ``west_valid``, ``west_type``, ``west_lane_valid``, ``west_value``, ``west_row``, ``west_col``
-     - in
-     - settled by 500 ps after the clock, and may change from 0 ps
-     - 1,176 - 500 - 35 = 641 ps to its input register
-   * - ``west_ready``
-     - out
-     - 590 ps for the array's logic and setup
-     - settled by 1,176 - 590 - 35 = 551 ps
-   * - ``east_*``
-     - out
-     - 470 ps for the receiver's logic and setup
-     - settled by 1,176 - 470 - 35 = 671 ps
+   * - Layers
+     - Use inside the block
+   * - M1, M2
+     - cell rails of the supply grid
+   * - M2 to M7
+     - signals of the top (M2 to M6 inside the slices), clock trunks on M6 and M7 (M5 and M6 in the slices)
+   * - M5 to M7
+     - supply straps, M5 and M6 outside the slices only, since the slices obstruct them
+   * - M8, M9
+     - supply mesh at a 5.4 um pitch without signals, whose M9 straps are the supply pins
 
-The budgets count from the mean clock arrival at the block's port registers, which is how sign-off times the block. Those registers see ``clk`` up to 595 ps after the block's clock pin (300 ps inside a slice and 295 ps at the top, in the block's Liberty view). The routed block measures 582 ps at most for ``clk`` and 548 ps for ``scan_clk`` at SS, 334 ps and 317 ps at FF, with 80 ps of skew over every register and register file (the project's flat timing check on commit ff9a382). The chip's tree must therefore present ``clk`` at the block's pin earlier than at the chip's registers by that insertion delay. The block's port registers and the chip's registers around it are then clocked together, and the budgets above hold as written.
+Its abstract obstructs M1 to M9 over the whole outline, so chip signals and the chip's own straps are routed around the block. Only the chip grid's connections land on the block, on its M9 straps.
 
-Inputs are timed as driven by ``BUFx4_ASAP7_75t_R``, so the chip drives each input pin with at least that strength. Outputs are timed into 5 fF. A ``BUFx4`` input is 0.54 fF, which leaves about 4.5 fF for wire, or about 25 um on M4 to M6, so the chip's first cell on each output sits within about 25 um of the pin.
+The slices were placed and signed off in R0 and MX inside the block. For the block, R0 and MX keep the west port on the west edge, with the clock and test pins on the south (R0) or north (MX) edge. MY and R180 also keep each layer's direction but swap the port edges, and no layout of the project has used them. R90 and R270 are not allowed, because they turn the side pins on M4 and M6 and the supply straps across their layers' directions.
 
 Clocks
 ------
 
-- ``clk`` is the core clock at 850 MHz. ``scan_clk`` is the scan shift clock at up to 100 MHz.
-- The two are never active together. ``test_mode`` selects between them in a clock mux inside the block, so it changes only while both clocks are stopped.
+``clk`` is the core clock at 850 MHz (1.176 ns). ``scan_clk`` is the scan shift clock at up to 100 MHz (10 ns). A clock mux inside the block selects between them by ``test_mode``. It is not glitch-free, so ``test_mode`` changes only while ``rst_n`` is low and both clocks are stopped. The two are never active together. In functional use ``scan_clk`` is held low, as sign-off times it. In test mode ``clk`` is stopped, at either level. Sign-off timed it held low, and the testbench run ``+test=test_mode`` resets the block on ``scan_clk`` with ``clk`` held low and then high.
+
+The port budgets count from the mean clock arrival at the block's port registers, which is how sign-off times the block. The chip's tree must therefore present each clock at the block's pin earlier than at the chip's registers around it by that mean arrival. The block's port registers and the chip's registers are then clocked together, and the budgets below hold as written. Each of the four instances needs its own branch, balanced alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock arrival after the block's clock pin
+     - ``clk``, func
+     - ``scan_clk``, shift
+     - Run
+   * - Mean at the 817 port registers, SS / TT / FF
+     - 484.6 / 352.8 / 277.9 ps
+     - 453.3 / 330.9 / 261.9 ps
+     - top sign-off 3
+   * - Port registers' largest distance from that mean, SS
+     - 16.2 ps
+     - 16.2 ps
+     - top sign-off 3
+   * - Latest register or register file, SS / FF
+     - 581.6 / 334.2 ps
+     - 548.3 / 317.2 ps
+     - flat timing check
+   * - Skew over every register and register file, SS / FF
+     - 79.9 / 46.0 ps
+     - 79.9 / 46.0 ps
+     - flat timing check
+
+The flat timing check is ``make LEVEL=sumbe_acc check-hier-timing`` on the top build of ff9a382. The specification allows 595 ps of insertion and 100 ps of skew. The Liberty views time the ports from the clock pin, so their arcs hold the insertion delay, and a chip timing run with them shows a lead that falls short.
+
+Port timing
+-----------
+
+All functional ports are timed against ``clk`` with 35 ps of setup and 8 ps of hold uncertainty. A margin below is sign-off's slack beyond the budget (top sign-off 3, func). A setup margin is time that the chip may add to its side. For an input, a hold margin is how far ahead of the clock edge at the mean arrival the input may change. For an output, it is the hold time, with any lateness of its clock, that the chip's receiving register may have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 32 18 18
+
+   * - Ports
+     - Dir
+     - Chip's side
+     - Setup margin, SS
+     - Hold margin, FF
+   * - ``west_valid``, ``west_type``, ``west_lane_valid``, ``west_value``, ``west_row``, ``west_col``
+     - in
+     - settled by 500 ps after the clock, may change from 0 ps
+     - +130.4 ps
+     - +18.7 ps
+   * - ``west_ready``
+     - out
+     - 590 ps for the array's logic and setup
+     - +215.9 ps
+     - +137.2 ps
+   * - ``east_*``
+     - out
+     - 470 ps for the receiver's logic and setup
+     - +362.8 ps
+     - +72.7 ps
+   * - ``scan_in``
+     - in
+     - settled by 117.6 ps (a tenth of the period)
+     - +307.6 ps
+     - +1.1 ps
+   * - ``scan_out``
+     - out
+     - 117.6 ps
+     - +283.6 ps
+     - +79.2 ps
+
+In shift every port has half the ``scan_clk`` period (5,000 ps) outside on each side. The setup margins there are at least 4,225 ps at SS, and the hold margins at FF are +3.3 ps on ``scan_in``, +20.9 ps on the west inputs, +72.7 ps on the east outputs and +79.2 ps on ``scan_out``. ``scan_in`` has almost no hold margin in either mode, so the chip's scan source must not be clocked ahead of the block's port registers.
+
+Inputs are timed as driven by ``BUFx4_ASAP7_75t_R``, so the chip drives each input pin with at least that strength. Outputs are timed into 5 fF. A ``BUFx4`` input is 0.54 fF, which leaves about 4.5 fF for wire, or about 25 um on M4 to M6, so the chip's first cell on each output sits within about 25 um of the pin.
 
 Reset
 -----
 
-``rst_n`` is active low, asserted asynchronously and released through a two-flop synchronizer inside the block. While it is low, ``west_ready`` is low and the east outputs are zero. Reset clears the touched flags, abandons any drain, empties the queues and restores the configuration reset values (tile base 0, saturation on). Accumulated sums are lost. After release the slices leave reset at the fourth edge, and ``west_ready`` can rise from the fifth.
+``rst_n`` is active low, asserted asynchronously and released through a two-flop synchronizer inside the block. While it is low, ``west_ready`` is low and the east outputs are zero. Reset clears the touched flags, abandons any drain, empties the queues and restores the configuration reset values (tile base 0, saturation on). Accumulated sums are lost. After release the slices leave reset at the fourth edge, and ``west_ready`` rises at the fifth (``+test=test_mode`` counts five edges of either clock).
 
-``west_ready`` falls through a path from ``rst_n`` with a finite delay, which the constraints bound to 300 ps. If ``rst_n`` falls less than that before a clock edge, the array can still see ``west_ready`` high at that edge or see it change in its setup window. The chip should therefore reset the array's west-port logic with the same ``rst_n``, so that a beat taken at that edge is lost with the reset on both sides.
+The constraints bound every path from ``rst_n`` to one period, so that the whole block sees an assertion within a cycle, and the path to ``west_ready`` to 300 ps. Top sign-off 3 measured 115.6 ps from ``rst_n`` to ``west_ready`` and 565.6 ps to the east outputs at SS. If ``rst_n`` falls less than 300 ps before a clock edge, the array can still see ``west_ready`` high at that edge or see it change in its setup window. The chip should therefore reset the array's west-port logic with the same ``rst_n``, so that a beat taken at that edge is lost with the reset on both sides.
 
 Four pins decide whether a reset takes effect, and the chip holds them as follows.
 
@@ -85,11 +150,11 @@ Four pins decide whether a reset takes effect, and the chip holds them as follow
    * - Pin
      - Around reset
    * - ``rst_n``
-     - Low resets the block. It enters on the west edge beside the west port, and it is held high while ``test_mode`` is 1.
+     - Low resets the block. It enters on the west edge beside the west port. It is low whenever ``test_mode`` changes, and high during shift.
    * - ``clk``
-     - Runs during reset and for at least five edges after ``rst_n`` rises, because the block resets its slices through registers.
+     - Runs during reset and for at least five edges after ``rst_n`` rises, because the block resets its slices through registers. In test mode ``scan_clk`` does the same.
    * - ``test_mode``
-     - 0, so that ``clk`` reaches the block and the clock gates follow their enables.
+     - 0 in functional use, so that ``clk`` reaches the block and the clock gates follow their enables.
    * - ``scan_en``
      - 0, because a scan flop in shift takes its scan input and ignores the reset in its functional logic.
 
@@ -114,27 +179,205 @@ The tile base is a 32-bit label and has no effect on coordinates. The value in f
 Scan and test
 -------------
 
+``test_mode`` at 1 selects ``scan_clk`` and opens every clock gate, and ``scan_en`` at 1 shifts the chains. Both are tied to 0 in functional use. Each instance has 40 chains, and ``scan_in[i]`` feeds the chain that ends at ``scan_out[i]``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 25 25 30
 
-   * - Port
-     - Use
-   * - ``test_mode``
-     - 1 selects ``scan_clk`` and opens all clock gates. Tie to 0 in functional use.
-   * - ``scan_en``
-     - 1 shifts the chains. Tie to 0 in functional use.
-   * - ``scan_in``, ``scan_out``
-     - 40 chains, bits 4s+3 to 4s for slice s and bits 39 to 32 for the top's chains
+   * - Chains
+     - Bits of ``scan_in``, ``scan_out``
+     - Flops
+     - Run
+   * - 4 in each slice, 32 in all
+     - 4s+3 to 4s for slice s
+     - 991, 991, 991 and 988 (bits 4s to 4s+3)
+     - scan shift check of the slice
+   * - 8 at the top
+     - 39 to 32
+     - 766 each
+     - scan shift check of the top
 
-A slice chain is 988 to 991 flops long and a top chain 766, so a load at 100 MHz takes 9.9 us. Each scan port sits at the end of the spine nearer the cells on its net. The scan flop has only an inverted output, so a chain may invert what it shifts, and the hand-off netlist gives each chain's order and polarity. ``scan_out`` carries no function in functional use.
+The scan shift check (``make check-scan-shift`` at each level, on the routed netlists of ff9a382) shifted patterns through every chain with ``test_mode``, ``scan_en`` and ``rst_n`` high. The scan flop has only an inverted output, so the first three chains of each slice invert what they shift, and the fourth and the top's chains do not. The hand-off netlist gives each chain's order. At 100 MHz a load of the longest chain takes 9.91 us. The four instances have 160 chains, unless the chip joins them. Each scan port sits at the end of the spine nearer the cells on its net. ``scan_out`` carries no function in functional use.
 
 Power
 -----
 
-The block's supply pins are its ``VDD`` and ``VSS`` straps on M9, where the chip grid lands. The block's share of the static IR drop is 2% of the supply (14 mV at 0.7 V), of which 0.8% is inside each slice and 1.2% at the top, measured from the M9 straps. Sign-off measured 0.35% in the slice and 0.91% at the top. The chip's drop down to those straps comes on top of it and is the chip's to budget. The analysis counts 1.5 mW for each of the 64 SRAMs (96 mW a block), and the logic's power comes from the workload run on the final netlist.
+The block's supply pins are its ``VDD`` and ``VSS`` straps on M9, where the chip grid lands. They are 1.6 um wide and run the whole height of the block, 100 for ``VDD`` and 101 for ``VSS``, each net at a 5.4 um pitch (top run 14). The block's share of the static IR drop is 2% of the supply (14 mV at 0.7 V), of which 0.8% is inside each slice, measured from the slice's M6 straps, and 1.2% at the top, measured from the M9 straps. The chip's drop down to those straps comes on top of it and is the chip's to budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Run
+   * - Drop in a slice, VDD
+     - 0.35% (2.43 mV), an estimate
+     - slice sign-off 5
+   * - Drop at the top, VDD and VSS
+     - 0.91% (6.40 mV) and 0.90% (6.29 mV), an estimate
+     - top sign-off 3
+   * - Power of a block on the sustained workload, TT
+     - 437.9 mW, an estimate
+     - top sign-off 3
+   * - of which each slice
+     - 52.49 mW, 49.72 mW of it in its register files, an estimate
+     - slice sign-off 5
+
+The workload is the testbench run ``+test=workload`` at 850 MHz, which sustains 7.813 products a cycle, on the final netlist with extracted parasitics. Four instances take about 1.75 W. The register files' power is that of their typical-only Liberty view with 1.5 mW added for each of the 64 in a block, so the power and both drops are estimates.
+
+Timing exceptions
+-----------------
+
+Sign-off reads each level's constraints in two modes, ``func`` and ``shift``. A third mode, ``flow``, serves the layout steps alone. The table gives every exception and case analysis in the constraints, as written there. The files they source, the grade set-up and sign-off's helper for the port budgets, hold derates, transition limits and procedures, and no exception. Sign-off counts 4 exceptions at the slice and 9 at the top, since it reads no ``flow`` mode (top sign-off 3, slice sign-off 5). The slice's ``rst_n`` comes from the top's reset register and is timed as a port, with no exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 18 22 26
+
+   * - Level, mode
+     - Command
+     - Covers
+     - Written reason
+     - Proof or check
+   * - slice, shift
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - the test enable of every clock gate
+     - Shift mode: clock gates held open and every scan flop on its scan input
+     - scan shift check of the slice, with ``test_mode`` at 1
+   * - slice, shift
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - the scan select of every scan flop
+     - Shift mode: scan flops take their scan input
+     - scan shift check of the slice
+   * - slice, func
+     - ``set_case_analysis 0 [get_ports test_mode]``
+     - the test enable of every clock gate
+     - Functional use: clock gates follow their enables
+     - driven from the top's ``test_mode`` pin, which the top's ``func`` holds at 0 and every testbench run but ``+test=test_mode`` ties to 0
+   * - slice, func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - the scan select of every scan flop
+     - Functional mode: scan flops take their functional input
+     - the testbench ties ``scan_en`` to 0, and sign-off's equivalence holds it at 0
+   * - top, shift
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - the clock mux and every clock gate
+     - Shift mode: the clock mux passes scan_clk and every clock gate is held open
+     - scan shift check of the top, and ``+test=test_mode``
+   * - top, shift
+     - ``set_case_analysis 0 [get_ports clk]``
+     - ``clk`` at the clock mux
+     - Shift mode: the core clock is stopped while scan_clk runs
+     - ``+test=test_mode`` holds ``clk`` low and then high and counts ``scan_clk`` edges to ``west_ready``. The scan shift check holds it low.
+   * - top, shift
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - the scan select of every scan flop
+     - Shift mode: scan flops take their scan input
+     - scan shift check of the top
+   * - top, func and flow
+     - ``set_case_analysis 0 [get_ports scan_clk]``
+     - ``scan_clk`` at the clock mux
+     - Functional use: scan_clk is stopped while the core clock runs
+     - every testbench run but ``+test=test_mode`` holds ``scan_clk`` low
+   * - top, func
+     - ``set_case_analysis 0 [get_ports test_mode]``
+     - the clock mux and every clock gate
+     - Functional use: the clock mux passes clk and clock gates follow their enables
+     - every testbench run but ``+test=test_mode`` ties it to 0
+   * - top, flow
+     - ``set_case_analysis 1 [get_pins u_clock_mux.u_select/A2]`` and ``set_case_analysis 0 [get_pins u_clock_mux.u_select/B2]``
+     - the clock mux's select pins, in the layout steps only
+     - The flow leaves test_mode free, so that its net to every clock gate gets buffered, and holds the clock mux's own select pins instead, so that only clk reaches the tree
+     - none. The values are those that ``test_mode`` at 0 gives through ``u_select_inverter``, and sign-off times the final layout in ``func`` and ``shift`` without them.
+   * - top, func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - the scan select of every scan flop
+     - Functional mode: scan flops take their functional input
+     - the testbench ties ``scan_en`` to 0, and sign-off's equivalence holds it at 0
+   * - top, all modes
+     - ``set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]``
+     - every path from ``rst_n``: 1,176 ps in ``func`` and ``flow``, 10,000 ps in ``shift``
+     - Its paths are bound to one period of the mode's clock, so that all of them see an assertion within a cycle.
+     - a bound, met by 140.4 ps at SS (top sign-off 3). ``+test=reset`` checks at every edge that ``west_ready`` is low and the east outputs are zero while ``rst_n`` is low.
+   * - top, func and flow
+     - ``set_max_delay 890 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports west_ready]``
+     - ``rst_n`` to ``west_ready``, 300 ps beyond its 590 ps output budget
+     - The gate on west_ready must close within 300 ps of an assertion, so that no beat is taken at an edge that reset falls that far ahead of.
+     - a bound, met by 184.4 ps at SS (top sign-off 3)
+   * - top, all modes
+     - ``set_false_path -hold -from [get_ports rst_n]``
+     - hold on every path from ``rst_n``
+     - Hold does not apply, because the synchronizer retimes the release.
+     - Sign-off's crossing check finds the reset synchronizer's structure on its two crossings. The four into ``u_west_in`` rest on the reason in the sign-off configuration and are not verified. ``+test=reset`` releases ``rst_n`` at random phases, without cell delays.
+
+The written reason of the ``clk`` and ``scan_clk`` case analysis also says that the clock mux has a consensus term of both clocks. The mux is now an ``AO22x2`` (A1·A2 + B1·B2), which has none, so ``test_mode`` alone keeps the idle clock out of the tree.
 
 Hand-off
 --------
 
-The block is delivered as GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC. The Liberty views time the ports from the clock pin, so their arcs include the block's insertion delay. Timing that involves the SRAMs rests on a scaled typical-only view, so those figures are estimates.
+``make`` (or ``make handoff``) builds both levels to their timing views and gathers each level's hand-off from its final database into ``build/handoff/LEVEL``. ``make LEVEL=L handoff-level`` gathers one level from what is built, and ``make LEVEL=L handoff-check`` checks it again. The check fails when a file below is missing or empty, or when the GDS holds an empty cell other than the register files, which have no layout. It then writes ``MANIFEST.tsv`` with each file's size, SHA-256 and the commit.
+
+The project's constraints take their mode and the corner's role from the environment, and without them give the flow's own mode. They also source sign-off's helper from its installation and the grade from ``build/grade``. The hand-off therefore carries them as the timer holds them after reading, one file for each mode and corner, which read alone. The corners differ in the register files' derates and in the register from which the port budgets count. Times are in ps and capacitances in fF, the units of the kit's Liberty. On the top of ff9a382 the six files held the same constraints, line for line, as those that sign-off recorded for each mode and corner, when they were written in its units and with the grade that it used.
+
+Parasitics are extracted from the DEF by OpenROAD with the kit's rules and via resistances, as sign-off extracts them, a session for each corner. On ff9a382 they equalled sign-off's files at both levels, while the layout tool's own extractor gave 8.4% more capacitance on the slice. Sign-off's own files are not taken, because ``make signoff`` runs sign-off after the hand-off, so they could belong to an earlier database. ASAP7 has one set of extraction rules, so the three files of a level are equal.
+
+The files below are those of each level L (``acc_slice`` and ``sumbe_acc``), as last gathered from the builds of ff9a382 with the constraints and grade of fd9ecfc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 10 38
+
+   * - File
+     - Made by
+     - Commit
+     - Use
+   * - ``L.odb``
+     - ``final``, copied by ``handoff-level``
+     - ff9a382
+     - routed database, for the layout tool
+   * - ``L.def``
+     - ``final``, copied by ``handoff-level``
+     - ff9a382
+     - routed layout, as sign-off reads it
+   * - ``L.gds``
+     - ``final``, copied by ``handoff-level``
+     - ff9a382
+     - layout, the top's with the slices merged and the register files as empty cells
+   * - ``L.lef``
+     - ``views``, copied by ``handoff-level``
+     - ff9a382
+     - abstract with pins, supply straps and obstructions
+   * - ``L_SS.lib``, ``L_TT.lib``, ``L_FF.lib``
+     - ``views``, a session for each corner, copied by ``handoff-level``
+     - ff9a382
+     - timing models, written without the clock port's driving cell and without the grade's derates
+   * - ``L.v``
+     - ``handoff-level``, from the final database in the layout tool
+     - ff9a382
+     - gate netlist without taps, fillers and decaps, for timing and simulation
+   * - ``L_physical.v``
+     - ``handoff-level``, same session
+     - ff9a382
+     - gate netlist with every cell and its supply pins, for LVS and power
+   * - ``L_SS.spef``, ``L_TT.spef``, ``L_FF.spef``
+     - ``handoff-level``, from ``L.def`` in OpenROAD
+     - ff9a382
+     - parasitics of ``L.v``, at each sign-off corner
+   * - ``L_func_SS.sdc`` to ``L_shift_FF.sdc`` (six)
+     - ``handoff-level``, from the constraints in OpenROAD
+     - fd9ecfc
+     - constraints of each mode at each corner, with the grade and the reference register resolved
+   * - ``grade.tcl``
+     - ``grade``, copied by ``handoff-level``
+     - fd9ecfc
+     - the grade set-up that the constraints source: derates and transition limits for a corner's role
+   * - ``grade_setup.tcl``
+     - the project's script, copied by ``handoff-level``
+     - fd9ecfc
+     - writes ``grade.tcl`` from the kit's Liberty
+   * - ``MANIFEST.tsv``
+     - ``handoff-check``
+     - as gathered
+     - each file's size and SHA-256, and the commit
