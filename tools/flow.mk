@@ -55,6 +55,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CTS_ARGS='$(CTS_ARGS) $(CTS_TOOL_ARGS)' \
   TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl \
   LAYOUT_PARTS_TCL=$(CURDIR)/tools/layout_parts.tcl \
+  ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # $(1): ORFS targets
