@@ -40,7 +40,7 @@ define stage_hash
 $(STAMPS)/$(1).hash: $(3) FORCE
 	@mkdir -p $$(@D)
 	@{ cat $(3) /dev/null; $$(call section,DESIGN); $$(call section,$(2)); \
-	   cat tools/flow.mk $$$$($$(call section_scripts,$(2))) $(4) /dev/null; } | sha256sum > $$@.new
+	   cat tools/flow.mk $(wildcard tools/*.tcl) $$$$($$(call section_scripts,$(2))) $(4) /dev/null; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 

@@ -66,6 +66,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Hold is repaired once more on the extracted routes, with 5 ps kept in hand.
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+export ROUTED_HOLD_MARGIN = 5
 
 # FINISHING
 # The slice's own GDS is merged in. Its register files have no layout.
