@@ -29,7 +29,7 @@ set_max_fanout 20 [current_design]
 
 # TEST CONTROLS
 if {$mode eq "shift"} {
-    # Shift mode: clock gates held open and every scan flop on its scan input
+    # Shift mode: clock gates held open
     set_case_analysis 1 [get_ports test_mode]
     # Shift mode: scan flops take their scan input
     set_case_analysis 1 [get_ports scan_en]

@@ -28,9 +28,8 @@ source $grade
 set_max_fanout 20 [current_design]
 
 # TEST CONTROLS
-# The clock mux is built with a consensus term of both clocks, through which the idle clock would
-# still reach the tree. Each mode therefore also holds the other clock low, as the two are never
-# active together.
+# The two clocks are never active together, so each mode also holds the idle one low. The idle
+# clock then stays out of the timing even where test_mode itself is left free.
 if {$mode eq "shift"} {
     # Shift mode: the clock mux passes scan_clk and every clock gate is held open
     set_case_analysis 1 [get_ports test_mode]
