@@ -461,26 +461,55 @@ The sizes came out larger than planned. The slice synthesized to 17,427 cells an
 Mutants that survive
 --------------------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and the bench catches 90% of each. The survivors below were each worked through, and no legal stimulus at the block's ports makes an output differ. One more survivor, a touched flag of slice 4 that is never set, showed a gap in the bench, and the drain run now drains a tile that touches every coordinate once.
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and the benches must catch 85% of the first draw and 70% of the second. Six mutants survived the last sign-off runs, since no functional run shows them at the block's ports. One more survivor, a touched flag of slice 4 that is never set, showed a gap in the bench, and the drain run now drains a tile that touches every coordinate once.
+
+Four of the six change something that the Sumbe-ACC interface now states (sections Slice ports and Test mode), and a check of each rule catches them. The slice's rules are checked at its ports and at its register files' pins, in every slice of the top. The design's own bench may not reach inside the block, so these checks are bound into the slice and its register files in an extra bench of the slice, which runs the workload, drain, tiles, reset and random runs. Sign-off counts an extra bench everywhere but at a release, where the three slice mutants that only it catches count as survivors again. The top's survivor is caught by the design's own bench, in its test-mode run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 70
 
    * - Mutant
-     - Why no port shows it
-   * - Slice, a register file's read enable stuck at 1
-     - The pipe and the drain use a bank's read data only in the cycle after they enabled that read, so an extra read changes nothing that an output uses.
-   * - Slice, ``head_known`` stuck at 1
-     - It changes ``drain_len`` only while ``drain_ready`` is low, and the top samples the length only with ready.
-   * - Slice, one step too many in ``steps_left``
-     - It delays ``drain_ready`` by a cycle when word 4 of the head row is empty, which never makes a slice slower than the one-bank row that sets the drain start.
+     - Outcome
+   * - Slice, a register file's read enable stuck at 1 (``g_bank[7]``)
+     - Caught. A bank may be read only for a product in S0 or by the drain. The read probe on each register file's read enable fails a few cycles into the first reset.
+   * - Slice, ``head_read | head_on_reader`` stuck at 1 in ``head_known``
+     - Caught. While the reader lags behind the head row, ``drain_len`` shows a length kept for another row, where it must be zero or the head row's length. The slice check compares every ``drain_len`` shown for a row with the beats the row sends.
+   * - Slice, ``step_needed[4]`` stuck at 1 in ``steps_left``
+     - Caught. A first row at five word addresses without word 4 must be ready as the drain starts, and the mutant makes it a cycle late. The slice check predicts the first row's ready cycle from the entries the slice took, and the drain run now drains first rows at five word addresses.
    * - Slice, ``~active`` stuck at 1 in ``start``
-     - It matters only if a marker arrives during a drain, and the top takes the next marker only after the tile's last beat.
+     - Survives. It matters only if a marker arrives during a drain, and the top sends a slice no entry while its ``drain_idle`` is low. The slice check confirms that rule at every slice, so no legal stimulus shows the mutant.
    * - Slice, ``active`` stuck at 1 in ``finish``
-     - ``head_finished`` is set only by a go, which the top sends only while that slice's drain is active.
+     - Survives. ``head_finished`` is set only by a go, which the top sends only while ``drain_ready`` is high, and ready needs an active drain. The slice check confirms the go rule at every slice.
    * - Top, the clock mux's inverter input stuck at 0
-     - It changes the clock only with ``test_mode`` at 1, which no functional run may set.
+     - Caught. The select then passes ``clk`` too, so with ``clk`` held high in test mode the block sees no ``scan_clk`` edge. The test-mode run resets the block from ``scan_clk`` with ``clk`` held low and then high, and fails when ``west_ready`` rises after another number of edges than in functional mode (one against five with this mutant).
+
+The figures before are those of the last sign-off runs. The mutant check was then run again at each level with ``--only mutants`` on 592b631, and drew the same mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - Draw
+     - Before
+     - After
+   * - Slice
+     - all modules
+     - 27 of 30 (90%)
+     - 30 of 30 (100%), 27 by the design's own bench
+   * - Slice
+     - control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - Top
+     - all modules
+     - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
+   * - Top
+     - control logic
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
 
 RTL freeze
 ----------
