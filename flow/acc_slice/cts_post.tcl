@@ -163,8 +163,7 @@ dict for {name entries} $macros {
 detailed_placement
 
 # CLOCK TRUNKS
-# Registers and gates come off the trunks onto leaf buffers, and the trunks
-# keep to M5 and M6 from here on.
+# The trunks keep to M5 and M6 from here on.
 source $::env(TRUNK_LAYERS_TCL)
 
 # TIMING AFTER THE TREE

@@ -8,9 +8,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # CLOCK TRUNKS
-# Registers and gates come off the trunks onto leaf buffers ahead of the
-# lead below, and the trunks keep to M6 and M7 from here on. The lead's pad
-# buffers join the trunks, so the layers are set again after them.
+# The trunks keep to M6 and M7 from here on. The lead's pad buffers below
+# join the trunks, so the layers are set again after them.
 source $::env(TRUNK_LAYERS_TCL)
 
 # LEAD OF THE CAPTURE REGISTERS
