@@ -142,11 +142,13 @@ picture:
 	$(call picture,flow/$(LEVEL)/picture.tcl,DEF_FILE=$(LAYOUT_RESULTS)/$(PICTURE_STAGE).def PICTURE=$(LEVEL_BUILD)/$(LEVEL)_$(PICTURE_STAGE).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(SYNTH_LEFS) $(ADDITIONAL_LEFS)")
 
 # SIGN-OFF
+# SIGNOFF_FLAGS passes options such as --record to both runs.
+SIGNOFF_FLAGS ?=
 signoff: handoff
-	signoff run signoff/acc_slice.toml
-	signoff run signoff/sumbe_acc.toml
-	$(MAKE) LEVEL=acc_slice checks
-	$(MAKE) LEVEL=sumbe_acc checks
+	signoff run $(SIGNOFF_FLAGS) signoff/acc_slice.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/sumbe_acc.toml
+	$(call level_make,acc_slice,checks)
+	$(call level_make,sumbe_acc,checks)
 
 include scripts/checks.mk
 include scripts/ci.mk
