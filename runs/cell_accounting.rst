@@ -328,7 +328,205 @@ These stay:
 
 Taken together, changes 1 to 4 would bring the top to about 65,800 cells and each slice to about 24,800, about 264,000 for the block, if they add up as tried. That is still above the specification's estimate. Nothing here changes the synthesized netlists.
 
+Applied
+-------
+
+Changes 1, 2 and 3 went into one run of both levels (5f55476 and 012b609), together with the trunk layers and the wider slice of the same day, and the clean sign-off build gave the counts below (``tools/count_added_cells.py`` on that build, whose output the tables are). Change 4 was not applied. The flat check through the hierarchy reads hold inside a slice 4 to 6 ps worse than the slice alone, and the slice now signs off with less hold in hand than before, so the 10 ps margin stays. Change 5 was not applied either, because the sign-off limits time the slice's ports at 5 fF and the constraints keep that load. Change 6 was not tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Placed cells
+     - ff9a382
+     - Clean sign-off build
+     - Change
+   * - Slice
+     - 27,382
+     - 25,171
+     - -2,211
+   * - Top
+     - 73,637
+     - 66,444
+     - -7,193
+   * - Block (8 slices and the top)
+     - 292,693
+     - 267,812
+     - -24,881
+
+At the top, placement repair now adds 12,445 buffers and keeps 8,968, where global placement and placement repair together kept 22,424 before. Setup repair after the tree starts further behind and keeps 11,390 cells, against 4,368 before, so the two changes together take off about 7,000 cells at the top rather than the 7,800 of the trials. The repair after global routing adds 63 buffers in place of 1,913. The tables' row for repair after detailed route reads not run, because the top's repair on the routed wires (7fb1701) found hold at +10.1 ps on its own reading, above its 5 ps margin, and changed nothing.
+
+.. list-table:: acc_slice: 17,294 cells synthesized, 25,171 placed (666 synthesis buffers taken out before placement)
+   :header-rows: 1
+   :widths: 26 44 10 10 10
+
+   * - Step
+     - Serves
+     - Added
+     - Taken out
+     - In the final netlist
+   * - Synthesis
+     - logic and registers; 1,798 inverters at QN-only flops
+     - 17,294
+     - 1,361
+     - 15,933
+   * - Tie cells
+     - constant pins
+     - 516
+     - 
+     - 516
+   * - Taps and endcaps
+     - physical only
+     - 1,966
+     - 
+     - 1,966
+   * - Port buffers
+     - ports
+     - 339
+     - 
+     - 339
+   * - Timing-driven global placement
+     - setup, fanout, slew
+     - 0
+     - 
+     - 0
+   * - Placement repair
+     - nets: 2,540 slew, 28 capacitance, 171 fanout, 436 near a limit
+     - 3,850
+     - 
+     - 3,391
+   * - Clock tree and clock hooks
+     - clock; 19 from the hooks
+     - 342
+     - 
+     - 342
+   * - Setup repair after the tree
+     - setup; 195 cells of rebuilt logic
+     - 3,742
+     - 1,404
+     - 3,055
+   * - Hold repair after the tree
+     - hold
+     - 856
+     - 
+     - 855
+   * - Repair after global route
+     - nets: 17 near a limit
+     - 2
+     - 
+     - 2
+   * - Setup repair after global route
+     - setup; 159 cells of rebuilt logic
+     - 159
+     - 0
+     - 159
+   * - Hold repair after global route
+     - hold
+     - 579
+     - 
+     - 579
+   * - Repair after detailed route
+     - not run
+     - 0
+     - 
+     - 0
+   * - Fillers and decaps
+     - physical only
+     - 23,671
+     - 
+     - 23,671
+   * - Placed cells
+     - without fill, taps and macros
+     - 
+     - 
+     - 25,171
+
+.. list-table:: sumbe_acc: 43,948 cells synthesized, 66,444 placed (1,806 synthesis buffers taken out before placement)
+   :header-rows: 1
+   :widths: 26 44 10 10 10
+
+   * - Step
+     - Serves
+     - Added
+     - Taken out
+     - In the final netlist
+   * - Synthesis
+     - logic and registers; 4,919 inverters at QN-only flops
+     - 43,948
+     - 3,373
+     - 40,575
+   * - Tie cells
+     - constant pins
+     - 11
+     - 
+     - 10
+   * - Taps and endcaps
+     - physical only
+     - 2,817
+     - 
+     - 2,817
+   * - Port buffers
+     - ports
+     - 633
+     - 
+     - 610
+   * - Timing-driven global placement
+     - setup, fanout, slew
+     - 0
+     - 
+     - 0
+   * - Placement repair
+     - nets: 7,321 slew, 272 capacitance, 807 fanout, 71 near a limit
+     - 12,445
+     - 
+     - 8,968
+   * - Clock tree and clock hooks
+     - clock; 16 from the hooks
+     - 912
+     - 
+     - 912
+   * - Setup repair after the tree
+     - setup; 796 cells of rebuilt logic
+     - 14,115
+     - 5,651
+     - 11,390
+   * - Hold repair after the tree
+     - hold
+     - 1,391
+     - 
+     - 1,391
+   * - Repair after global route
+     - nets: 3 slew, 80 near a limit
+     - 63
+     - 
+     - 116
+   * - Setup repair after global route
+     - setup; 178 cells of rebuilt logic
+     - 675
+     - 625
+     - 610
+   * - Hold repair after global route
+     - hold
+     - 1,862
+     - 
+     - 1,862
+   * - Repair after detailed route
+     - not run
+     - 0
+     - 
+     - 0
+   * - Fillers and decaps
+     - physical only
+     - 141,144
+     - 
+     - 141,144
+   * - Placed cells
+     - without fill, taps and macros
+     - 
+     - 
+     - 66,444
+
 Not checked
 -----------
 
-No change was made to the flow, and no layout stage or sign-off was run. The setup figures of the placement trials are on ideal clocks, so the clock lead, the register files' clock aim, the skew through the hierarchy and the trunk layers were not looked at. Whether the savings of changes 1 and 3 add up was not tried, because fewer detours may leave fewer nets over the slices. The front end's placement density was not varied.
+The trials themselves changed nothing in the flow and ran no layout stage or sign-off. The setup figures of the placement trials are on ideal clocks, so the clock lead, the register files' clock aim, the skew through the hierarchy and the trunk layers were not looked at. Whether the savings of changes 1 and 3 add up was not tried, because fewer detours may leave fewer nets over the slices. The front end's placement density was not varied.
