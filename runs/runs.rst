@@ -273,6 +273,105 @@ Each layout and sign-off run whose log we kept has one row below, the slice firs
      - 0
      - 8,680.1 in cells
      - 73,637
+   * - slice
+     - 9
+     - 0052dc6, trunk layers with leaf buffers, slice widened to 128.2 x 75.1 um
+     - GDS and views
+     - 0 / 0
+     - +10.0
+     - not measured
+     - 104
+     - 0
+     - 6,087 (63%)
+     - not counted
+   * - slice
+     - sign-off 6
+     - database of slice run 9
+     - SIGNOFF PASS, 28 checks
+     - +24.8 / none
+     - +9.7
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - not counted
+   * - slice
+     - 10
+     - 5f55476, no buffers kept from timing-driven placement, no crosstalk repair
+     - GDS and views
+     - 0 / 0
+     - +10.0
+     - not measured
+     - 94
+     - 0
+     - 6,058 (63%)
+     - 25,477
+   * - slice
+     - sign-off 7
+     - database of slice run 10
+     - SIGNOFF PASS, 28 checks
+     - +21.0 / none
+     - +2.3
+     - not measured
+     - not measured
+     - 0
+     - 3,753.6 in cells
+     - not counted
+   * - slice
+     - 11
+     - bd92a47, trunk layers without leaf buffers
+     - GDS and views
+     - 0 / 0
+     - +10.0
+     - not measured
+     - 108
+     - 0
+     - 6,033 (63%)
+     - 25,171
+   * - top
+     - 15
+     - 0052dc6 over slice run 9, die 569.16 x 227.61 um
+     - GDS
+     - 0 / 0
+     - +10.0
+     - not measured
+     - 205
+     - 0
+     - 92,959 (76%)
+     - not counted
+   * - top
+     - 16
+     - 5f55476 over slice run 10
+     - GDS
+     - 0 / 0
+     - +10.0
+     - not measured
+     - 135
+     - 0
+     - 92,417 (75%)
+     - 67,154
+   * - top
+     - 17
+     - 7fb1701 over slice run 10, hold repair on the routed wires
+     - GDS
+     - 0 / 0
+     - +10.0
+     - not measured
+     - 135
+     - 0
+     - 92,429 (75%)
+     - 67,378
+   * - top
+     - 18
+     - bd92a47 over slice run 11
+     - GDS
+     - 0 / 0
+     - +10.0
+     - not measured
+     - 76
+     - 0
+     - 92,228 (75%)
+     - 66,444
 
 Top run 14 and slice run 8 are the current databases; top runs 9 and 13 and slice run 3 were before them. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
 
