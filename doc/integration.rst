@@ -3,12 +3,12 @@ Sumbe-ACC integration notes
 
 Sumbe-ACC takes the sparse products of one tensor core's multiplier array on its west port, sums them into a tile of INT32 accumulators, and sends the tile on its east port as compacted rows. The chip carries four blocks, one per sparse tensor core. Each has its own pins and shares no logic with the others, so everything below applies to each of the four instances on its own. The port behaviour is specified in the Sumbe-ACC interface document, and these notes give what the chip must provide around it.
 
-Each figure names the run that made it. Unless stated otherwise these are runs on the layouts of commit ff9a382: top sign-off 3 (the database of top run 14, with the slice of slice run 8 beneath it), slice sign-off 5, and the project's flat timing and scan shift checks on the same builds. Figures that rest on the register files' typical-only Liberty view are marked as estimates.
+Each figure names the run that made it. All of them come from the clean sign-off run of 9e19c8c, one ``make signoff`` in a clean checkout of commit 9e19c8c that built both levels, gathered their hand-off and signed them off. Top sign-off and slice sign-off below are that run's sign-off of ``sumbe_acc`` and of ``acc_slice`` (``signoff run --record signoff/sumbe_acc.toml`` and ``signoff/acc_slice.toml``, both ``SIGNOFF PASS``). The flat timing check and the scan shift check are the project's checks that the same make ran on the same builds after sign-off. Figures that rest on the register files' typical-only Liberty view are marked as estimates.
 
 Footprint, layers and orientation
 ---------------------------------
 
-The block is 551.88 x 233.01 um (2.37:1, top run 14). Its eight slices are 128.30 x 82.08 um each, in two rows about a 60 um spine that runs west to east at mid-height. The signal pins sit on the west and east edges between y = 88.4 and 144.6 um, and the clock and test pins at the middle of the south edge.
+The block is 569.16 x 227.61 um (2.50:1, the final DEF of the clean sign-off run). Its eight slices are 132.62 x 79.38 um each, in two rows about a 60 um spine that runs west to east at mid-height. The signal pins sit on the west and east edges between y = 85.7 and 141.9 um, and the clock and test pins at the middle of the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +29,10 @@ The block is 551.88 x 233.01 um (2.37:1, top run 14). Its eight slices are 128.3
    * - South, at the middle
      - ``clk``, ``scan_clk``, ``test_mode``, ``scan_en``
      - 4
-     - M7 (``scan_en`` on M5)
+     - M7 (``test_mode`` on M5)
    * - Whole block
      - ``VDD``, ``VSS``
-     - 201 straps
+     - 208 straps
      - M9
 
 The block takes every metal layer over its whole outline.
@@ -61,7 +61,7 @@ Clocks
 
 ``clk`` is the core clock at 850 MHz (1.176 ns). ``scan_clk`` is the scan shift clock at up to 100 MHz (10 ns). A clock mux inside the block selects between them by ``test_mode``. It is not glitch-free, so ``test_mode`` changes only while ``rst_n`` is low and both clocks are stopped. The two are never active together. In functional use ``scan_clk`` is held low, as sign-off times it. In test mode ``clk`` is stopped, at either level. Sign-off timed it held low, and the testbench run ``+test=test_mode`` resets the block on ``scan_clk`` with ``clk`` held low and then high.
 
-The port budgets count from the mean clock arrival at the block's port registers, which is how sign-off times the block. The chip's tree must therefore present each clock at the block's pin earlier than at the chip's registers around it by that mean arrival. The block's port registers and the chip's registers are then clocked together, and the budgets below hold as written. Each of the four instances needs its own branch, balanced alike.
+The port budgets count from the mean clock arrival at the top's own registers (the 6,130 outside the slices), which is how sign-off times the block. The 815 port registers sit within 11.0 ps of that mean. The chip's tree must therefore present each clock at the block's pin earlier than at the chip's registers around it by that mean arrival. The block's port registers and the chip's registers are then clocked together, and the budgets below hold as written. Each of the four instances needs its own branch, balanced alike.
 
 .. list-table::
    :header-rows: 1
@@ -71,29 +71,29 @@ The port budgets count from the mean clock arrival at the block's port registers
      - ``clk``, func
      - ``scan_clk``, shift
      - Run
-   * - Mean at the 817 port registers, SS / TT / FF
-     - 484.6 / 352.8 / 277.9 ps
-     - 453.3 / 330.9 / 261.9 ps
-     - top sign-off 3
-   * - Port registers' largest distance from that mean, SS
-     - 16.2 ps
-     - 16.2 ps
-     - top sign-off 3
+   * - Mean at the top's 6,130 registers, SS / TT / FF
+     - 479.1 / 350.6 / 277.4 ps
+     - 452.8 / 332.2 / 264.2 ps
+     - top sign-off
+   * - Largest distance of the 815 port registers from that mean, SS
+     - 11.0 ps
+     - 11.0 ps
+     - top sign-off
    * - Latest register or register file, SS / FF
-     - 581.6 / 334.2 ps
-     - 548.3 / 317.2 ps
+     - 560.2 / 326.6 ps
+     - 532.8 / 312.7 ps
      - flat timing check
    * - Skew over every register and register file, SS / FF
-     - 79.9 / 46.0 ps
-     - 79.9 / 46.0 ps
+     - 60.1 / 41.8 ps
+     - 60.1 / 41.8 ps
      - flat timing check
 
-The flat timing check is ``make LEVEL=sumbe_acc check-hier-timing`` on the top build of ff9a382. The specification allows 595 ps of insertion and 100 ps of skew. The Liberty views time the ports from the clock pin, so their arcs hold the insertion delay, and a chip timing run with them shows a lead that falls short.
+The flat timing check is ``make LEVEL=sumbe_acc check-hier-timing``, which reads the routed slice under each of its eight instances. The specification allows 595 ps of insertion and 100 ps of skew. The Liberty views time the ports from the clock pin, so their arcs hold the insertion delay, and a chip timing run with them shows a lead that falls short.
 
 Port timing
 -----------
 
-All functional ports are timed against ``clk`` with 35 ps of setup and 8 ps of hold uncertainty. A margin below is sign-off's slack beyond the budget (top sign-off 3, func). A setup margin is time that the chip may add to its side. For an input, a hold margin is how far ahead of the clock edge at the mean arrival the input may change. For an output, it is the hold time, with any lateness of its clock, that the chip's receiving register may have.
+All functional ports are timed against ``clk`` with 35 ps of setup and 8 ps of hold uncertainty. A margin below is sign-off's slack beyond the budget (top sign-off, func). Sign-off keeps only the worst path into each endpoint, which can hide an input's path behind a register's, so the input margins come from a timing session that reads sign-off's database, parasitics and constraints at that corner and reports the worst path from each group of ports. It agrees with sign-off wherever both report the same path. A setup margin is time that the chip may add to its side. For an input, a hold margin is how far ahead of the clock edge at the mean arrival the input may change. For an output, it is the hold time, with any lateness of its clock, that the chip's receiving register may have.
 
 .. list-table::
    :header-rows: 1
@@ -107,30 +107,30 @@ All functional ports are timed against ``clk`` with 35 ps of setup and 8 ps of h
    * - ``west_valid``, ``west_type``, ``west_lane_valid``, ``west_value``, ``west_row``, ``west_col``
      - in
      - settled by 500 ps after the clock, may change from 0 ps
-     - +130.4 ps
-     - +18.7 ps
+     - +56.2 ps
+     - +35.5 ps
    * - ``west_ready``
      - out
      - 590 ps for the array's logic and setup
-     - +215.9 ps
-     - +137.2 ps
+     - +265.9 ps
+     - +109.5 ps
    * - ``east_*``
      - out
      - 470 ps for the receiver's logic and setup
-     - +362.8 ps
-     - +72.7 ps
+     - +385.1 ps
+     - +65.8 ps
    * - ``scan_in``
      - in
      - settled by 117.6 ps (a tenth of the period)
-     - +307.6 ps
-     - +1.1 ps
+     - +471.6 ps
+     - +16.4 ps
    * - ``scan_out``
      - out
      - 117.6 ps
-     - +283.6 ps
-     - +79.2 ps
+     - +411.0 ps
+     - +65.5 ps
 
-In shift every port has half the ``scan_clk`` period (5,000 ps) outside on each side. The setup margins there are at least 4,225 ps at SS, and the hold margins at FF are +3.3 ps on ``scan_in``, +20.9 ps on the west inputs, +72.7 ps on the east outputs and +79.2 ps on ``scan_out``. ``scan_in`` has almost no hold margin in either mode, so the chip's scan source must not be clocked ahead of the block's port registers.
+The west inputs' setup margin is the block's worst setup slack at SS (``west_type[0]`` into the west port's head register), so the chip has only 56 ps to add on the array's side. In shift every port has half the ``scan_clk`` period (5,000 ps) outside on each side. The setup margins there are at least 4,352 ps at SS, and the hold margins at FF are +18.4 ps on ``scan_in``, +37.5 ps on the west inputs, +65.8 ps on the east outputs and +65.5 ps on ``scan_out``. ``scan_in`` has the least hold margin in either mode, so the chip's scan source must not be clocked ahead of the block's port registers.
 
 Inputs are timed as driven by ``BUFx4_ASAP7_75t_R``, so the chip drives each input pin with at least that strength. Outputs are timed into 5 fF. A ``BUFx4`` input is 0.54 fF, which leaves about 4.5 fF for wire, or about 25 um on M4 to M6, so the chip's first cell on each output sits within about 25 um of the pin.
 
@@ -139,7 +139,7 @@ Reset
 
 ``rst_n`` is active low, asserted asynchronously and released through a two-flop synchronizer inside the block. While it is low, ``west_ready`` is low and the east outputs are zero. Reset clears the touched flags, abandons any drain, empties the queues and restores the configuration reset values (tile base 0, saturation on). Accumulated sums are lost. After release the slices leave reset at the fourth edge, and ``west_ready`` rises at the fifth (``+test=test_mode`` counts five edges of either clock).
 
-The constraints bound every path from ``rst_n`` to one period, so that the whole block sees an assertion within a cycle, and the path to ``west_ready`` to 300 ps. Top sign-off 3 measured 115.6 ps from ``rst_n`` to ``west_ready`` and 565.6 ps to the east outputs at SS. If ``rst_n`` falls less than 300 ps before a clock edge, the array can still see ``west_ready`` high at that edge or see it change in its setup window. The chip should therefore reset the array's west-port logic with the same ``rst_n``, so that a beat taken at that edge is lost with the reset on both sides.
+The constraints bound every path from ``rst_n`` to one period, so that the whole block sees an assertion within a cycle, and the path to ``west_ready`` to 300 ps. Top sign-off measured 146.4 ps from ``rst_n`` to ``west_ready`` and 562.5 ps to the east outputs at SS. If ``rst_n`` falls less than 300 ps before a clock edge, the array can still see ``west_ready`` high at that edge or see it change in its setup window. The chip should therefore reset the array's west-port logic with the same ``rst_n``, so that a beat taken at that edge is lost with the reset on both sides.
 
 Four pins decide whether a reset takes effect, and the chip holds them as follows.
 
@@ -198,12 +198,12 @@ Scan and test
      - 766 each
      - scan shift check of the top
 
-The scan shift check (``make check-scan-shift`` at each level, on the routed netlists of ff9a382) shifted patterns through every chain with ``test_mode``, ``scan_en`` and ``rst_n`` high. The scan flop has only an inverted output, so the first three chains of each slice invert what they shift, and the fourth and the top's chains do not. The hand-off netlist gives each chain's order. At 100 MHz a load of the longest chain takes 9.91 us. The four instances have 160 chains, unless the chip joins them. Each scan port sits at the end of the spine nearer the cells on its net. ``scan_out`` carries no function in functional use.
+The scan shift check (``make check-scan-shift`` at each level, on the routed netlists of the clean sign-off run) shifted patterns through every chain with ``test_mode``, ``scan_en`` and ``rst_n`` high. The scan flop has only an inverted output, so the first three chains of each slice invert what they shift, and the fourth and the top's chains do not. The hand-off netlist gives each chain's order. At 100 MHz a load of the longest chain takes 9.91 us. The four instances have 160 chains, unless the chip joins them. Each scan port sits at the end of the spine nearer the cells on its net. ``scan_out`` carries no function in functional use.
 
 Power
 -----
 
-The block's supply pins are its ``VDD`` and ``VSS`` straps on M9, where the chip grid lands. They are 1.6 um wide and run the whole height of the block, 100 for ``VDD`` and 101 for ``VSS``, each net at a 5.4 um pitch (top run 14). The block's share of the static IR drop is 2% of the supply (14 mV at 0.7 V), of which 0.8% is inside each slice, measured from the slice's M6 straps, and 1.2% at the top, measured from the M9 straps. The chip's drop down to those straps comes on top of it and is the chip's to budget.
+The block's supply pins are its ``VDD`` and ``VSS`` straps on M9, where the chip grid lands. They are 1.6 um wide and run the whole height of the block, 104 for ``VDD`` and 104 for ``VSS``, each net at a 5.4 um pitch (the block's abstract from the clean sign-off run). The block's share of the static IR drop is 2% of the supply (14 mV at 0.7 V), of which 0.8% is inside each slice, measured from the slice's M6 straps, and 1.2% at the top, measured from the M9 straps. The chip's drop down to those straps comes on top of it and is the chip's to budget.
 
 .. list-table::
    :header-rows: 1
@@ -212,25 +212,25 @@ The block's supply pins are its ``VDD`` and ``VSS`` straps on M9, where the chip
    * - Figure
      - Measured
      - Run
-   * - Drop in a slice, VDD
-     - 0.35% (2.43 mV), an estimate
-     - slice sign-off 5
+   * - Drop in a slice, VDD and VSS
+     - 0.545% (3.81 mV) and 0.779% (5.46 mV), an estimate
+     - slice sign-off
    * - Drop at the top, VDD and VSS
-     - 0.91% (6.40 mV) and 0.90% (6.29 mV), an estimate
-     - top sign-off 3
+     - 0.934% (6.54 mV) and 0.965% (6.76 mV), an estimate
+     - top sign-off
    * - Power of a block on the sustained workload, TT
-     - 437.9 mW, an estimate
-     - top sign-off 3
+     - 436.8 mW, an estimate
+     - top sign-off
    * - of which each slice
-     - 52.49 mW, 49.72 mW of it in its register files, an estimate
-     - slice sign-off 5
+     - 52.46 mW, 49.72 mW of it in its register files, an estimate
+     - slice sign-off
 
-The workload is the testbench run ``+test=workload`` at 850 MHz, which sustains 7.813 products a cycle, on the final netlist with extracted parasitics. Four instances take about 1.75 W. The register files' power is that of their typical-only Liberty view with 1.5 mW added for each of the 64 in a block, so the power and both drops are estimates.
+The workload is the testbench run ``+test=workload`` at 850 MHz, which sustains 7.813 products a cycle, on the final netlist with extracted parasitics. Four instances take about 1.75 W. The register files' power is that of their typical-only Liberty view with 1.5 mW added for each of the 64 in a block, so the power and both drops are estimates. The slice's ``VSS`` drop is within 0.021% (0.15 mV) of its 0.8% share, at the clock buffers of its register files, so a register file that draws more than this estimate can take the slice over its share.
 
 Timing exceptions
 -----------------
 
-Sign-off reads each level's constraints in two modes, ``func`` and ``shift``. A third mode, ``flow``, serves the layout steps alone. The table gives every exception and case analysis in the constraints, as written there. The files they source, the grade set-up and sign-off's helper for the port budgets, hold derates, transition limits and procedures, and no exception. Sign-off counts 4 exceptions at the slice and 9 at the top, since it reads no ``flow`` mode (top sign-off 3, slice sign-off 5). The slice's ``rst_n`` comes from the top's reset register and is timed as a port, with no exception.
+Sign-off reads each level's constraints in two modes, ``func`` and ``shift``. A third mode, ``flow``, serves the layout steps alone. The table gives every exception and case analysis in the constraints, as written there. The files they source, the grade set-up and sign-off's helper for the port budgets, hold derates, transition limits and procedures, and no exception. Sign-off counts 4 exceptions at the slice and 9 at the top, since it reads no ``flow`` mode (top sign-off, slice sign-off). The slice's ``rst_n`` comes from the top's reset register and is timed as a port, with no exception.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ Sign-off reads each level's constraints in two modes, ``func`` and ``shift``. A 
    * - slice, shift
      - ``set_case_analysis 1 [get_ports test_mode]``
      - the test enable of every clock gate
-     - Shift mode: clock gates held open and every scan flop on its scan input
+     - Shift mode: clock gates held open
      - scan shift check of the slice, with ``test_mode`` at 1
    * - slice, shift
      - ``set_case_analysis 1 [get_ports scan_en]``
@@ -300,30 +300,30 @@ Sign-off reads each level's constraints in two modes, ``func`` and ``shift``. A 
      - ``set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]``
      - every path from ``rst_n``: 1,176 ps in ``func`` and ``flow``, 10,000 ps in ``shift``
      - Its paths are bound to one period of the mode's clock, so that all of them see an assertion within a cycle.
-     - a bound, met by 140.4 ps at SS (top sign-off 3). ``+test=reset`` checks at every edge that ``west_ready`` is low and the east outputs are zero while ``rst_n`` is low.
+     - a bound, met by 143.5 ps at SS (top sign-off). ``+test=reset`` checks at every edge that ``west_ready`` is low and the east outputs are zero while ``rst_n`` is low.
    * - top, func and flow
      - ``set_max_delay 890 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports west_ready]``
      - ``rst_n`` to ``west_ready``, 300 ps beyond its 590 ps output budget
      - The gate on west_ready must close within 300 ps of an assertion, so that no beat is taken at an edge that reset falls that far ahead of.
-     - a bound, met by 184.4 ps at SS (top sign-off 3)
+     - a bound, met by 153.6 ps at SS (top sign-off)
    * - top, all modes
      - ``set_false_path -hold -from [get_ports rst_n]``
      - hold on every path from ``rst_n``
      - Hold does not apply, because the synchronizer retimes the release.
      - Sign-off's crossing check finds the reset synchronizer's structure on its two crossings. The four into ``u_west_in`` rest on the reason in the sign-off configuration and are not verified. ``+test=reset`` releases ``rst_n`` at random phases, without cell delays.
 
-The written reason of the ``clk`` and ``scan_clk`` case analysis also says that the clock mux has a consensus term of both clocks. The mux is now an ``AO22x2`` (A1·A2 + B1·B2), which has none, so ``test_mode`` alone keeps the idle clock out of the tree.
+The constraints also give a shared reason for the ``clk`` and ``scan_clk`` case analysis. The two clocks are never active together, so each mode holds the idle one low, and it stays out of the timing even where ``test_mode`` is left free. The clock mux is an ``AO22x2`` (A1·A2 + B1·B2) with no consensus term, so in use ``test_mode`` alone keeps the idle clock out of the tree.
 
 Hand-off
 --------
 
 ``make`` (or ``make handoff``) builds both levels to their timing views and gathers each level's hand-off from its final database into ``build/handoff/LEVEL``. ``make LEVEL=L handoff-level`` gathers one level from what is built, and ``make LEVEL=L handoff-check`` checks it again. The check fails when a file below is missing or empty, or when the GDS holds an empty cell other than the register files, which have no layout. It then writes ``MANIFEST.tsv`` with each file's size, SHA-256 and the commit.
 
-The project's constraints take their mode and the corner's role from the environment, and without them give the flow's own mode. They also source sign-off's helper from its installation and the grade from ``build/grade``. The hand-off therefore carries them as the timer holds them after reading, one file for each mode and corner, which read alone. The corners differ in the register files' derates and in the register from which the port budgets count. Times are in ps and capacitances in fF, the units of the kit's Liberty. On the top of ff9a382 the six files held the same constraints, line for line, as those that sign-off recorded for each mode and corner, when they were written in its units and with the grade that it used.
+The project's constraints take their mode and the corner's role from the environment, and without them give the flow's own mode. They also source sign-off's helper from its installation and the grade from ``build/grade``. The hand-off therefore carries them as the timer holds them after reading, one file for each mode and corner, which read alone. The corners differ in the register files' derates and in the register from which the port budgets count. Times are in ps and capacitances in fF, the units of the kit's Liberty. In the clean sign-off run the six files of each level held the same constraints, line for line, as those that sign-off recorded for each mode and corner, once its times and capacitances (ns and pF) were written in these units.
 
-Parasitics are extracted from the DEF by OpenROAD with the kit's rules and via resistances, as sign-off extracts them, a session for each corner. On ff9a382 they equalled sign-off's files at both levels, while the layout tool's own extractor gave 8.4% more capacitance on the slice. Sign-off's own files are not taken, because ``make signoff`` runs sign-off after the hand-off, so they could belong to an earlier database. ASAP7 has one set of extraction rules, so the three files of a level are equal.
+Parasitics are extracted from the DEF by OpenROAD with the kit's rules and via resistances, as sign-off extracts them, a session for each corner. In the clean sign-off run they equalled sign-off's files at both levels, line for line but the date in the header, while the layout tool's own extractor gave 8.7% more capacitance on the slice. Sign-off's own files are not taken, because ``make signoff`` runs sign-off after the hand-off, so they could belong to an earlier database. ASAP7 has one set of extraction rules, so the three files of a level are equal.
 
-The files below are those of each level L (``acc_slice`` and ``sumbe_acc``), as last gathered from the builds of ff9a382 with the constraints and grade of fd9ecfc.
+The files below are those of each level L (``acc_slice`` and ``sumbe_acc``), as gathered in the clean sign-off run. Its ``handoff-check`` found 20 of 20 files at each level, none empty, and no empty GDS cell but the register files' (257 cells in the slice's GDS and 298 in the top's), and both manifests name commit 9e19c8c.
 
 .. list-table::
    :header-rows: 1
@@ -335,49 +335,49 @@ The files below are those of each level L (``acc_slice`` and ``sumbe_acc``), as 
      - Use
    * - ``L.odb``
      - ``final``, copied by ``handoff-level``
-     - ff9a382
+     - 9e19c8c
      - routed database, for the layout tool
    * - ``L.def``
      - ``final``, copied by ``handoff-level``
-     - ff9a382
+     - 9e19c8c
      - routed layout, as sign-off reads it
    * - ``L.gds``
      - ``final``, copied by ``handoff-level``
-     - ff9a382
+     - 9e19c8c
      - layout, the top's with the slices merged and the register files as empty cells
    * - ``L.lef``
      - ``views``, copied by ``handoff-level``
-     - ff9a382
+     - 9e19c8c
      - abstract with pins, supply straps and obstructions
    * - ``L_SS.lib``, ``L_TT.lib``, ``L_FF.lib``
      - ``views``, a session for each corner, copied by ``handoff-level``
-     - ff9a382
+     - 9e19c8c
      - timing models, written without the clock port's driving cell and without the grade's derates
    * - ``L.v``
      - ``handoff-level``, from the final database in the layout tool
-     - ff9a382
+     - 9e19c8c
      - gate netlist without taps, fillers and decaps, for timing and simulation
    * - ``L_physical.v``
      - ``handoff-level``, same session
-     - ff9a382
+     - 9e19c8c
      - gate netlist with every cell and its supply pins, for LVS and power
    * - ``L_SS.spef``, ``L_TT.spef``, ``L_FF.spef``
      - ``handoff-level``, from ``L.def`` in OpenROAD
-     - ff9a382
+     - 9e19c8c
      - parasitics of ``L.v``, at each sign-off corner
    * - ``L_func_SS.sdc`` to ``L_shift_FF.sdc`` (six)
      - ``handoff-level``, from the constraints in OpenROAD
-     - fd9ecfc
+     - 9e19c8c
      - constraints of each mode at each corner, with the grade and the reference register resolved
    * - ``grade.tcl``
      - ``grade``, copied by ``handoff-level``
-     - fd9ecfc
+     - 9e19c8c
      - the grade set-up that the constraints source: derates and transition limits for a corner's role
    * - ``grade_setup.tcl``
      - the project's script, copied by ``handoff-level``
-     - fd9ecfc
+     - 9e19c8c
      - writes ``grade.tcl`` from the kit's Liberty
    * - ``MANIFEST.tsv``
      - ``handoff-check``
-     - as gathered
+     - 9e19c8c
      - each file's size and SHA-256, and the commit
