@@ -373,7 +373,7 @@ Each layout and sign-off run whose log we kept has one row below, the slice firs
      - 92,228 (75%)
      - 66,444
 
-Top run 14 and slice run 8 are the current databases; top runs 9 and 13 and slice run 3 were before them. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
+The current databases are those of the clean sign-off run (9e19c8c), which rebuilt slice run 11 and top run 18 from a clean checkout, identical in their routed DEF and netlist. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
 
 Records of the runs that decided something:
 
@@ -384,3 +384,6 @@ Records of the runs that decided something:
 - Top hold at the clock mux (``top_clock_mux_hold.rst``), which built the clock mux from named kit cells and held its select pins.
 - Top spine height (``top_spine_height.rst``), which raised the spine from 45 to 60 um.
 - Top sign-off (``top_signoff.rst``), which widened the supply straps for the drop at the slices' pins, cut the macro clock lead for the skew through the hierarchy, and drove the scan clock from one strong buffer.
+- Cells added by the layout (``cell_accounting.rst``), which counted the cells of each step and took out the placer's own buffers and the repair against crosstalk.
+- Clock trunk layers (``clock_trunk_layers.rst``), which gave every trunk net its layers and dropped the leaf buffers that spread the slice's clock.
+- Clean sign-off (``clean_signoff.rst``), the one ``make signoff`` from a clean checkout with the report lines of both levels, and the release runs.

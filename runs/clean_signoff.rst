@@ -1,0 +1,87 @@
+Clean sign-off
+==============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once in a clean clone of commit 9e19c8c, with an empty build folder. It synthesized and laid out both levels, gathered the hand-off (20 of 20 files at each level, checked complete), ran sign-off on the slice and then on the top, and ran the project's own checks at each level. It took about 54 minutes. Its routed DEF and netlist at both levels are identical to those of slice run 11 and top run 18, which were built from the same inputs. Both levels end ``SIGNOFF PASS``, and every check of the project's own passes.
+
+.. code-block:: text
+
+   SIGNOFF PASS acc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.016897 hold_slack_ns=0.009367 ...
+   SIGNOFF PASS sumbe_acc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... die_area_um2=1.2955e+05 ... setup_slack_ns=0.056217 hold_slack_ns=0.00998 ...
+
+   ir drop/VSS pass 0.77943 % (at most 0.8), 5.46 mV at g_bank[7].u_bank.g_macro.u_sram_clock_buffer_0 (120.582, 34.02)
+   ir drop/VSS pass 0.96543 % (at most 1.2), 6.76 mV at u_slice5 (213.288, 42.093)
+   goals die_area_um2 pass 1.2955e+05 (at most 1.3e+05)
+   mutants all pass 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+
+.. code-block:: text
+
+   PASS clock network: 68 trunk nets, 323 leaf nets
+   PASS clock network: 195 trunk nets, 807 leaf nets
+   PASS func slow insertion delay: 560.2 ps at most (595)
+   PASS func slow skew: 60.1 ps, arrivals 500.1 (u_slice0/g_bank[5].u_bank.g_macro.u_sram/rclk) to 560.2 ps (u_slice4/u_pipe1.held_word[32]$_DFF_P_/CLK) (100)
+   PASS func fast hold: worst slack 9.7 ps between registers, at u_slice1/u_touched.g_row[9].row_flags[26]$_SDFF_PP0_/SI
+   PASS aspect 2.50:1 (2.45 to 2.55)
+   PASS chain 39: 766 flops, not inverting, 257 of 257 bits out after 766 shifts
+   FIGURE west_to_sram_write_cycles 12
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ff9a382 (slice sign-off 5, top sign-off 3)
+     - Clean sign-off run of 9e19c8c
+   * - Slice setup and hold slack
+     - +31.3 ps, +9.7 ps
+     - +16.9 ps, +9.4 ps
+   * - Top setup and hold slack
+     - +70.4 ps, +1.1 ps
+     - +56.2 ps, +10.0 ps
+   * - Flat skew, insertion at SS (func)
+     - 79.9 ps, 581.6 ps
+     - 60.1 ps, 560.2 ps
+   * - Trunk nets off their layers, slice and top
+     - 4 of 65, 15 of 194
+     - 0 of 68, 0 of 195
+   * - Static drop, slice and top (worst rail)
+     - 0.35%, 0.91%
+     - 0.78%, 0.97%
+   * - Die, top
+     - 551.88 x 233.01 um, 2.37:1
+     - 569.16 x 227.61 um, 2.50:1
+   * - Placed cells, slice and top
+     - 27,382 and 73,637
+     - 25,171 and 66,444
+   * - SLVT share, slice and top
+     - 2.4%, 5.5%
+     - 2.2%, 11.6%
+   * - Mutants caught over all modules, slice and top
+     - 90%, 97%
+     - 100% (90% by the design's bench alone), 100%
+   * - Power on the workload, top with its slices
+     - 437.9 mW
+     - 436.8 mW
+
+The slice's drop rose from 0.35% to 0.78% of its 0.8% share when it became wider and lower. The worst point is at the register files' clock buffers along the south edge, and the figure rests on the register files' typical-only power, so it is an estimate with little margin. Setup slack fell at both levels. The cells now carry the composed late derate of 1.1025 in place of 1.10 and the register files 1.155 in place of 1.15, and both layouts changed with the wider slice and the placement settings, so the share of each was not separated.
+
+What sign-off says it did not check: LVS traced the GDS's metal and vias to the cells' pins and extracted no device, since ASAP7 has no LVS deck. The DRC deck ran on a sample of windows (36 of 112 in the slice, 263 of 1,311 at the top) and left out the 11 and 16 rules that stock blocks also break (28,018 and 413,504 markers). The register files have no layout and stand as their LEF pins. The top's ``rst_n`` crossing into the west registers rests on its written reason, and the top times the slices by their Liberty views, not flat, which the project's own flat check covers.
+
+The top's repair on the routed wires came in with top run 17. In top run 16 the flow's stage report (``make report`` at FF) read hold at nine slice scan inputs from -1.9 to -15.6 ps, where the global-route repair had met them. With the routed repair, sign-off's ``--only slack`` on run 17 read +10.3 ps of hold at the top and named no slice input among its worst paths, while the same stage report on run 17 still read -10.5 ps there. That difference between the stage report and sign-off was not explained. Sign-off was not run on run 16. In run 18 and the clean run, the routed repair found hold at +10.1 ps on its own reading and changed nothing.
+
+Release runs
+------------
+
+``signoff run --release`` ran on each level in a clean clone of eed1846, whose build folder was the clean run's, so that both runs judged the same databases. eed1846 differs from 9e19c8c only in documents, records, pictures, the recorded figures and an empty pending list. The first try of the slice failed only its ``record`` check, because the clone still held the figures recorded on ff9a382. With the clean run's figures committed, both levels passed, and ``record`` compared every figure with the clean run's.
+
+.. code-block:: text
+
+   FAIL  record       14 of 16 items passed, 0 s
+           fail cell_area_um2: 3728.7, recorded as 3817.6 (within 76.4)
+           fail wire_length_um: 2.2716e+05, recorded as 2.3601e+05 (within 4.72e+03)
+   SIGNOFF PASS acc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sumbe_acc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At the release the slice's mutant figure counts its design's bench alone, 27 of 30 caught (90%, bar 85%), since three survivors are caught only by the slice's extra bench.
