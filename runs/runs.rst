@@ -372,6 +372,28 @@ Each layout and sign-off run whose log we kept has one row below, the slice firs
      - 0
      - 92,228 (75%)
      - 66,444
+   * - slice
+     - clean sign-off
+     - clean checkout of 9e19c8c, slice run 11 rebuilt
+     - SIGNOFF PASS, 28 checks; release PASS, 29 checks
+     - +16.9 / none
+     - +9.4
+     - not measured
+     - not measured
+     - 0
+     - 3,728.7 in cells
+     - 25,171
+   * - top
+     - clean sign-off
+     - clean checkout of 9e19c8c, top run 18 rebuilt
+     - SIGNOFF PASS, 29 checks; release PASS, 30 checks
+     - +56.2 / none
+     - +10.0
+     - not measured
+     - not measured
+     - 0
+     - 7,923.9 in cells
+     - 66,444
 
 The current databases are those of the clean sign-off run (9e19c8c), which rebuilt slice run 11 and top run 18 from a clean checkout, identical in their routed DEF and netlist. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
 
