@@ -95,7 +95,7 @@ The plan was broken against concrete cases worked through it step by step: area 
    * - DR-17
      - The slice outline (124 x 78 um at 54%) holds 24,000 cells only at 0.079 um2 a logic cell. ASAP7's usable cells run from 0.044 to 0.175 um2, and at a mean of 0.11 um2 the slice is at 60.5% before taps, tree and repair, which add 7 to 10 points.
      - low
-     - The outline follows the synthesized area. The slice's 17,427 cells gave a core of 123.98 x 77.76 um (die 128.30 x 82.08 um), 54.5% full at the floorplan and 63.2% at sign-off after the tree and repair. The top is 551.88 x 233.01 um, 2.37:1, because its spine grew to 60 um (DR-24).
+     - The outline follows the synthesized area. The slice's 17,427 cells gave a core of 123.98 x 77.76 um (die 128.30 x 82.08 um), 54.5% full at the floorplan and 63.2% at sign-off after the tree and repair. The top was 551.88 x 233.01 um, 2.37:1, once its spine grew to 60 um (DR-24). The slice is now wider and lower at the same utilization, a core of 128.30 x 75.06 um (die 132.62 x 79.38 um), which puts the top at 569.16 x 227.61 um, 2.50:1 (clean sign-off run of 9e19c8c).
      - Run record Slice sign-off, and the floorplan check of the slice (54.5% at the floorplan).
    * - DR-18
      - A hold buffer for a macro pin lands in the 10 um channel of a macro pair. Its row is under 14 um long and gets no tap, so the tap rule (30 um along each well) fails. The top's 10 um column channels and 4 um side margins are the same, and the specification's 12 um cap on channels rules out widening them to 14 um.
@@ -130,5 +130,5 @@ The plan was broken against concrete cases worked through it step by step: area 
    * - DR-24
      - With a 45 um spine the front end's region (west 65%) is 52% full. Top run 5 routed with 1,945 tracks of overflow after global routing and +3.2 ps of setup slack. Run 6, with the ``test_mode`` net buffered, left 11,348 violations in the front end, and run 7, with the front end over the whole spine, overflowed global routing.
      - medium
-     - The spine is raised to 60 um, with the front end in the west 65%. Top runs 8 and 9 route with no violations, the front end's region is 36% full in run 9, and the die becomes 551.88 x 233.01 um (2.37:1).
+     - The spine is raised to 60 um, with the front end in the west 65%. Top runs 8 and 9 route with no violations, the front end's region is 36% full in run 9, and the die becomes 551.88 x 233.01 um (2.37:1). The wider slice later brings it to 2.50:1 (DR-17).
      - Run record Top spine height (top runs 5 to 9).
