@@ -6,6 +6,18 @@ foreach file $::env(LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 
+# PARASITICS
+# Routed stages read their extraction ahead of the constraints, as sign-off
+# reads its SPEF, so that the port budgets count from a register picked on
+# the routed clock tree.
+set routed [expr {[string index $::env(STAGE) 0] >= 5}]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(REPORT_DIR)/$::env(STAGE).spef
+  read_spef $::env(REPORT_DIR)/$::env(STAGE).spef
+}
+
 set clock_tree_built [expr {[string index $::env(STAGE) 0] >= 4}]
 read_sdc $::env(SDC_FILE)
 if {$clock_tree_built} {
@@ -15,10 +27,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$clock_tree_built} {
   set_wire_rc -clock -layer M5
 }
-if {[string index $::env(STAGE) 0] >= 5} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
+if {!$routed} {
   estimate_parasitics -placement
 }
 

@@ -8,6 +8,18 @@ foreach file $::env(LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 
+# PARASITICS
+# The timer sees an extraction only once it is written and read back as SPEF.
+# Routed stages read it ahead of the constraints, as sign-off does, so that
+# the port budgets count from a register picked on the routed clock tree.
+set routed [expr {[string index $::env(STAGE) 0] >= 5}]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(REPORT_DIR)/$::env(STAGE).spef
+  read_spef $::env(REPORT_DIR)/$::env(STAGE).spef
+}
+
 set clock_tree_built [expr {[string index $::env(STAGE) 0] >= 4}]
 read_sdc $::env(SDC_FILE)
 if {$clock_tree_built} {
@@ -17,10 +29,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$clock_tree_built} {
   set_wire_rc -clock -layer M6
 }
-if {[string index $::env(STAGE) 0] >= 5} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
+if {!$routed} {
   estimate_parasitics -placement
 }
 
