@@ -142,13 +142,17 @@ picture:
 	$(call picture,flow/$(LEVEL)/picture.tcl,DEF_FILE=$(LAYOUT_RESULTS)/$(PICTURE_STAGE).def PICTURE=$(LEVEL_BUILD)/$(LEVEL)_$(PICTURE_STAGE).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(SYNTH_LEFS) $(ADDITIONAL_LEFS)")
 
 # SIGN-OFF
-# SIGNOFF_FLAGS passes options such as --record to both runs.
+# SIGNOFF_FLAGS passes options such as --record to every run: the slice, the
+# frozen top of release 1.0 and its release 1.1 ECO.
 SIGNOFF_FLAGS ?=
 signoff: handoff
 	signoff run $(SIGNOFF_FLAGS) signoff/acc_slice.toml
 	signoff run $(SIGNOFF_FLAGS) signoff/sumbe_acc.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/sumbe_acc_eco.toml
 	$(call level_make,acc_slice,checks)
 	$(call level_make,sumbe_acc,checks)
+	$(call level_make,sumbe_acc,eco-checks)
 
 include scripts/checks.mk
 include scripts/ci.mk
+include scripts/eco.mk

@@ -53,6 +53,17 @@ Field           Bits of ``west_value`` Reset value  Meaning
 
 A configuration beat takes effect for every product beat accepted after it, and never for one accepted before it. The block may hold ``west_ready`` low for a few cycles while the products ahead of it finish. The tile base has no effect on coordinates. It labels a tile: the value in force when a tile-end beat is accepted is shown on ``east_base`` for every beat of that tile's drain, so a configuration beat that follows the tile-end beat labels the next tile.
 
+How the base moves between configuration beats depends on the release:
+
+=========== ===================================================================================================
+Release     Tile base after a tile-end beat is accepted
+=========== ===================================================================================================
+1.0         unchanged, so tiles with no configuration beat between them carry the same label
+1.1         the label plus one, modulo 2^32, so such tiles are labelled base, base + 1, base + 2 and so on
+=========== ===================================================================================================
+
+Beats count in the order they are accepted. In release 1.1 a tile's label is therefore the ``tile_base`` of the last configuration beat accepted before its tile-end beat (0 if none since reset), plus one for each tile-end beat accepted between that configuration beat and this one. A configuration beat accepted after a tile-end beat replaces the stepped value, so the next tile carries exactly the configured label. The step wraps from 2^32 - 1 to 0. Reset sets the base to 0 in both releases, so the first tile after reset is labelled 0 unless a configuration beat comes first, and the count starts again from 0 after a reset in the middle of a sequence.
+
 A beat of type 2 is the tile-end marker. Its other fields are ignored. A beat of type 3 is accepted and has no effect.
 
 Accumulation

@@ -525,3 +525,36 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit that builds the clock mux from two named kit cells (5055b99, 2026-12-20). From then on an RTL change needs a reason from a report, a review or a failing test. One change has followed, for a report: the top's sign-off run could not read the port queues' entry array, written under four clock gates, as anything but a memory, so each entry became a register of its own (1369b5b). The logic is unchanged.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes one rule. The tile base advances by one, modulo 2^32, after each tile-end marker, so tiles with no configuration beat between them get consecutive labels (Sumbe-ACC interface, West beats). A configuration beat still sets the base, and the reset value stays 0. Release 1.0 is signed off, so the change comes as an ECO on its routed top. The RTL, constraints and scripts of release 1.0 stay as they are, and ``make`` still rebuilds its databases unchanged.
+
+Logic
+~~~~~
+
+The change lives in ``acc_config`` alone, and the slices do not change. No register is added. Only the next-state logic of the 32 ``tile_base_q`` registers changes:
+
+- a configuration beat written in this cycle (``config_write``) loads ``tile_base`` from the beat, as before
+- otherwise a marker leaving the crossbar (``marker_written``) loads ``tile_base_q + 1``
+- otherwise the base holds
+
+The label register takes ``tile_base_q`` at the same edge as the step, so a tile gets the base in force when its marker was accepted and the next tile gets one more. A configuration beat waits until the port queues and the slice pipes are empty, so it is written only after every marker ahead of it, and its value replaces the step. ``config_write`` and ``marker_written`` are never high in one cycle, because both decode the crossbar's one beat-type register, which holds either a configuration beat or a marker. The configuration beat wins in the logic anyway, and no legal stimulus can tell the order of the two branches apart.
+
+The step is ``tile_base_q`` plus one with the carry looked ahead over eight groups of four bits. The first patch wrote a plain ``+ 1``, which synthesis built as a ripple chain 30 gates deep, and in the first ECO trial the path through it still missed the cycle by 330 ps after repair. The carry is checked against ``tile_base_q + 1`` for every pattern of ones ending at each bit and 40,000 random bases, besides the bench's new run.
+
+The RTL change, the bench's new run (``+test=tile_labels``) and the reference model's rule are patches in ``eco/``. The run checks labels with no configuration beat between tiles, a configuration beat inside a tile and right after a marker, back-to-back markers, the wrap from 2^32 - 1 to 0, three resets in mid-sequence (between tiles, during a drain and after a configuration beat), and a marker offered during reset and taken in the first cycle after it. The build applies them to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` under ``build/sumbe_acc_eco/src``, and the ECO's sign-off reads that copy.
+
+ECO stage
+~~~~~~~~~
+
+The stage starts from the top's final database of release 1.0 and keeps the slices' databases and views of that build.
+
+1. The patched RTL is synthesized with release 1.0's synthesis settings. Its netlist is the reference for the ECO.
+2. A script takes the fan-in cone of each ``tile_base_q`` D pin in the new netlist, back to registers and ports, and matches it against the routed database. A cone cell whose function and inputs equal those of an existing cell is not copied, and buffers on either side are seen through. The rest is new logic.
+3. In the routed database the new cells are created, the D pins are moved to the new cone, and every gate that then drives nothing is removed.
+4. A new cell that drives a D pin starts where the pin's old driver stood, and the others start at the mean of the placed pins on their nets. Every start cell is locked while the router's edit session legalizes the new cells, taking out fill only where a new cell needs room, and routes the nets that changed, globally and in detail.
+5. Slew, setup and hold are repaired on the extracted routes, the nets that the repair touched are routed again, and fill, the final report, extraction and the GDS merge follow as in the main flow. Hold is repaired only where it fails. A margin of zero or more would pad every narrow hold endpoint of the whole top (294 in the first trial, 230 buffers), which release 1.0 already signed off.
+
+The ECO's own targets are at most 300 cells added, no start cell moved and no register added. The first two are the sign-off figures ``cells_added`` and ``cells_moved``, repair buffers included, and stand as goals in the ECO's configuration. The third is held by the ECO script, which creates only the cone's combinational cells, and by the frozen clock tree, whose sinks sign-off compares with the start. Sign-off runs on its own configuration, which holds the locked limits of ``sumbe_acc``, proves the ECO'd netlist equal to the new netlist, and compares the result with release 1.0's routed top: ports, pins, pin order, outline, the clock tree and placement, with the removed gates listed as exceptions.

@@ -6,17 +6,19 @@
 
 CHECK_LOGS := build/checks
 CHECK_THREADS := 4
+CHECK_TAG ?= $(LEVEL)
+CHECK_RTL ?= rtl
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS) $(ADDITIONAL_LEFS)
 
 # $(1): check name, $(2): command. A run that ends without its verdict line
 # fails, whatever its exit status.
 define run_check
 	@mkdir -p $(CHECK_LOGS)
-	@$(2) > $(CHECK_LOGS)/$(1)_$(LEVEL).log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|INFO|CHECK) ' $(CHECK_LOGS)/$(1)_$(LEVEL).log; \
-	if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS$$' $(CHECK_LOGS)/$(1)_$(LEVEL).log; then \
-	  if ! grep -q '^CHECK ' $(CHECK_LOGS)/$(1)_$(LEVEL).log; then \
-	    tail -5 $(CHECK_LOGS)/$(1)_$(LEVEL).log; \
+	@$(2) > $(CHECK_LOGS)/$(1)_$(CHECK_TAG).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|INFO|CHECK) ' $(CHECK_LOGS)/$(1)_$(CHECK_TAG).log; \
+	if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS$$' $(CHECK_LOGS)/$(1)_$(CHECK_TAG).log; then \
+	  if ! grep -q '^CHECK ' $(CHECK_LOGS)/$(1)_$(CHECK_TAG).log; then \
+	    tail -5 $(CHECK_LOGS)/$(1)_$(CHECK_TAG).log; \
 	    echo "FAIL $(1) ended with status $$status and no verdict"; \
 	    echo "CHECK FAIL"; \
 	  fi; \
@@ -61,7 +63,8 @@ ifeq ($(LEVEL),acc_slice)
 HIER_TIMING_DESIGN = CHECK_TOP=acc_slice CHECK_NETLISTS="$(SLICE_NETLIST)" CHECK_SPEF=$(SLICE_SPEF)
 else
 TOP_SPEF ?= build/$(LEVEL)/results/asap7/$(LEVEL)/base/6_final.spef
-HIER_TIMING_DESIGN = CHECK_TOP=$(LEVEL) CHECK_NETLISTS="$(SLICE_NETLIST) build/$(LEVEL)/final.v" CHECK_SPEF=$(TOP_SPEF) \
+TOP_NETLIST ?= build/$(LEVEL)/final.v
+HIER_TIMING_DESIGN = CHECK_TOP=$(LEVEL) CHECK_NETLISTS="$(SLICE_NETLIST) $(TOP_NETLIST)" CHECK_SPEF=$(TOP_SPEF) \
   CHECK_BLOCK=acc_slice CHECK_BLOCK_SPEF=$(SLICE_SPEF)
 endif
 
@@ -81,12 +84,12 @@ SCAN_STUBS ?= build/acc_slice/final.v
 endif
 check-scan-shift:
 	$(call run_check,scan_shift,python3 scripts/check_scan_shift.py --top $(LEVEL) --clock $(SCAN_CLOCK) \
-	  --work build/checks/scan/$(LEVEL) --netlist $(SCAN_NETLIST) --model rtl/macros/fakeregfile_128x64.sv \
+	  --work build/checks/scan/$(CHECK_TAG) --netlist $(SCAN_NETLIST) --model rtl/macros/fakeregfile_128x64.sv \
 	  $(if $(SCAN_STUBS),--stub $(SCAN_STUBS)) --liberty $(SYNTH_CELL_LIBS))
 
 # UNKNOWNS AFTER RESET
 XPROP_BENCH = $(if $(filter acc_slice,$(LEVEL)),xprop_slice_tb,xprop_top_tb)
-XPROP_SOURCES = rtl/sumbe_pkg.sv $(filter-out rtl/sumbe_pkg.sv,$(wildcard rtl/*.sv)) rtl/macros/fakeregfile_128x64.sv \
+XPROP_SOURCES = $(CHECK_RTL)/sumbe_pkg.sv $(filter-out $(CHECK_RTL)/sumbe_pkg.sv,$(wildcard $(CHECK_RTL)/*.sv)) $(CHECK_RTL)/macros/fakeregfile_128x64.sv \
   scripts/check_xprop.sv $(addprefix -v $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
 check-xprop:
 	$(call run_check,xprop,tools/xprop.sh $(XPROP_BENCH) $(XPROP_SOURCES))
@@ -98,5 +101,6 @@ checks: check-floorplan check-trunks check-vt check-hier-timing check-scan-shift
 # enables in simulation; the limit is 13 cycles.
 check-latency:
 	@mkdir -p $(CHECK_LOGS)
-	bash tests/latency/measure_latency.sh > $(CHECK_LOGS)/latency.log 2>&1 || { tail -5 $(CHECK_LOGS)/latency.log; echo "CHECK FAIL"; exit 1; }
-	grep -E "^(FIGURE|LATENCY)" $(CHECK_LOGS)/latency.log
+	LATENCY_RTL=$(CHECK_RTL) LATENCY_BUILD=build/bench/latency_$(CHECK_TAG) bash tests/latency/measure_latency.sh \
+	  > $(CHECK_LOGS)/latency_$(CHECK_TAG).log 2>&1 || { tail -5 $(CHECK_LOGS)/latency_$(CHECK_TAG).log; echo "CHECK FAIL"; exit 1; }
+	grep -E "^(FIGURE|LATENCY)" $(CHECK_LOGS)/latency_$(CHECK_TAG).log

@@ -41,6 +41,8 @@ ci:
 	$(call ci_step,grade,tclsh scripts/grade_setup.tcl build/grade/grade.tcl)
 	$(call ci_step,signoff_slice,$(call signoff_step,signoff_slice,signoff/acc_slice.toml,--only $(SIGNOFF_ONLY)))
 	$(call ci_step,signoff_top,$(call signoff_step,signoff_top,signoff/sumbe_acc.toml,--only $(SIGNOFF_ONLY)))
+	$(call ci_step,eco_sources,$(MAKE) --no-print-directory eco-src)
+	$(call ci_step,signoff_eco,$(call signoff_step,signoff_eco,signoff/sumbe_acc_eco.toml,--only $(SIGNOFF_ONLY)))
 	$(call ci_step,flow_slice,$(call level_make,acc_slice,ci-flow))
 	$(call ci_step,placed_slice,$(call level_make,acc_slice,check-placed))
 	$(call ci_step,floorplan_slice,$(call level_make,acc_slice,check-floorplan))

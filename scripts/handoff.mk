@@ -1,6 +1,7 @@
 # HAND-OFF
 # Both levels to GDS with their views, then each level's files gathered from
-# its final database into build/handoff/LEVEL and checked complete. Each level
+# its final database into build/handoff/LEVEL and checked complete, and the
+# same for the release 1.1 ECO of the top in build/handoff/sumbe_acc_eco. Each level
 # runs in a make of its own, without the settings of the level before it.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
@@ -10,6 +11,7 @@ handoff:
 	$(call level_make,acc_slice,handoff-level)
 	$(call level_make,sumbe_acc,views)
 	$(call level_make,sumbe_acc,handoff-level)
+	$(call level_make,sumbe_acc,eco-handoff)
 
 .PHONY: handoff-level handoff-check
 

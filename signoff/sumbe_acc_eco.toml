@@ -1,0 +1,79 @@
+include = "signoff/sumbe_acc.limits.toml"
+design = "designs/sumbe_acc_eco.json"
+
+[vars]
+slice_views = "build/acc_slice/views"
+
+# The patched RTL's netlist is the reference that the ECO'd top is proved equal to.
+[files]
+synth = "build/sumbe_acc_eco/synth.v"
+def = "build/sumbe_acc_eco/final.def"
+gds = "build/sumbe_acc_eco/final.gds"
+
+# Release 1.0's routed top is the start. The slices keep their databases and views from the same
+# build, so only the top's own cells may change.
+[frozen]
+start = "build/sumbe_acc/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "the ECO removes the gates of the tile base's old next-state logic that drive nothing once the D pins take the new logic"
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sumbe_acc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sumbe_acc.sdc"]
+
+# The scan ports carry no function outside shift, so in func the tester's side takes a tenth of
+# the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[macro]]
+name = "acc_slice"
+lef = "$slice_views/acc_slice.lef"
+gds = "$slice_views/acc_slice.gds"
+lib = { slow = "$slice_views/acc_slice_slow.lib", typical = "$slice_views/acc_slice_typical.lib", fast = "$slice_views/acc_slice_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, so only the routed netlist has the chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.*"]
+modes = ["func"]
+reason = "the reset pin is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_west_in.*"]
+modes = ["func"]
+reason = "rst_n also forces west_ready low, so the west registers that follow the handshake can see its assertion. They are reset by the synchronized reset two cycles later, and at release the ready flop is still in reset, so the release never reaches them"
