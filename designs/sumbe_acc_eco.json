@@ -47,10 +47,7 @@
       "build/sumbe_acc_eco/src/tb/sumbe_acc_tb_pkg.sv",
       "build/sumbe_acc_eco/src/tb/sumbe_acc_stimulus_pkg.sv",
       "build/sumbe_acc_eco/src/tb/sumbe_acc_scoreboard.sv",
-      "build/sumbe_acc_eco/src/tb/sumbe_acc_tb.sv",
-      "build/sumbe_acc_eco/src/tb/sumbe_slice_port_checks.sv",
-      "build/sumbe_acc_eco/src/tb/sumbe_read_probe.sv",
-      "build/sumbe_acc_eco/src/tb/sumbe_slice_binds.sv"
+      "build/sumbe_acc_eco/src/tb/sumbe_acc_tb.sv"
     ],
     "inc": [],
     "plusargs": [

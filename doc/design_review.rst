@@ -1,7 +1,7 @@
 Sumbe-ACC design review
 =======================
 
-The plan was broken against concrete cases worked through it step by step: area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's hazards. Each row is a fault shown by such a case, with its fix or the reason for none, and the testbench run (``+test=NAME``) or layout run that covers it. DR-1 to DR-11 come from the first review of the plan, DR-12 to DR-16 from a second review, and DR-17 to DR-21 from recomputing the budgets while the plan and the interface were written. DR-22 to DR-24 are faults found while the design was built. The plan and the interface carry the fixes below.
+The plan was broken against concrete cases worked through it step by step: area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's hazards. Each row is a fault shown by such a case, with its fix or the reason for none, and the testbench run (``+test=NAME``) or layout run that covers it. DR-1 to DR-11 come from the first review of the plan, DR-12 to DR-16 from a second review, and DR-17 to DR-21 from recomputing the budgets while the plan and the interface were written. DR-22 to DR-24 are faults found while the design was built. DR-25 to DR-30 come from a review of the release 1.1 ECO, whose reviewer got the requirements, the interface and the ECO's plan and worked the new label rule through them. The plan and the interface carry the fixes below.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,33 @@ The plan was broken against concrete cases worked through it step by step: area 
      - medium
      - The spine is raised to 60 um, with the front end in the west 65%. Top runs 8 and 9 route with no violations, the front end's region is 36% full in run 9, and the die becomes 551.88 x 233.01 um (2.37:1). The wider slice later brings it to 2.50:1 (DR-17).
      - Run record Top spine height (top runs 5 to 9).
+   * - DR-25
+     - The ECO's first patch wrote the step as ``tile_base_q + 1``. Synthesis built a ripple chain 30 gates deep, and its netlist lists ``tile_base_q[31]/D`` at -112.7 ps, where release 1.0 has no tile base endpoint at all. The plan claimed the increment was far inside the cycle. In the first ECO trial the path through the copied chain still missed by 330 ps after repair.
+     - high
+     - The step looks the carry ahead over eight groups of four bits. The ECO then meets setup in the flow's view, and the plan states the figures instead of the claim.
+     - ``+test=tile_labels`` with the wrap, the step against ``tile_base_q + 1`` for every run of ones and 40,000 random bases (plan, Release 1.1 ECO), and the ECO's sign-off slack check.
+   * - DR-26
+     - The plan's ECO stage repaired timing with every other cell fixed, yet repair resizes and legalization moves cells, and the fill that the plan removed and laid again would be removed and new. The 300-cell target did not say whether repair buffers count. In the first trial the repair's default hold margin padded 294 narrow endpoints across the top with 230 buffers, and the ECO added 375 cells.
+     - medium
+     - Start cells are locked while the edit is placed and repaired, fill goes only where a new cell needs room, and hold is repaired only where it fails. The targets are sign-off's ``cells_added`` (repair included) and ``cells_moved`` as goals beside a ``[frozen]`` table whose exceptions are the removed gates.
+     - The ECO's sign-off: ``frozen`` and ``goals``.
+   * - DR-27
+     - A marker reaches the crossbar while the queues are empty. ``config_quiet`` is high while ``marker_written`` is high (10 of 12 markers in a trial run), so the plan's reason why ``config_write`` and ``marker_written`` never meet was false, though the claim holds.
+     - low
+     - The plan gives the true reason: both decode the crossbar's one beat-type register.
+     - A trial assertion that the two never meet, which never fired in the twelve bench runs; this is not a proof.
+   * - DR-28
+     - A product beat, a configuration beat with ``tile_base = 0x1000`` and a marker are accepted at edges 0, 1 and 2. The configuration is written after the marker's handshake edge, so "the value in force when a tile-end beat is accepted" reads as 0x1000 by beat order and as the old base by register value at that edge. The RTL gives 0x1000.
+     - low
+     - The interface states that beats count in the order they are accepted, and defines the label as the last configured base plus one for each marker since.
+     - ``+test=tile_labels`` (a configuration beat inside a tile, labelled by it).
+   * - DR-29
+     - ``config_write`` and ``marker_written`` never meet, so no stimulus can tell the order of the two branches apart, and a mutant that swaps them can't be caught. A bench trial with the branches swapped passed.
+     - low
+     - None in the design, which keeps the configuration beat first. The plan states that no legal stimulus exercises the order. A mutant of it that survives is listed with the others.
+     - Not covered by a test, as stated.
+   * - DR-30
+     - The plan cited a section of the interface that does not exist, and named the bench's new run without its cases, while the requirements ask for a reset in mid-traffic and an access in the first cycle after reset.
+     - low
+     - The plan cites West beats and lists the run's cases.
+     - ``+test=tile_labels``: tiles with no configuration beat between them, a configuration beat right after a marker, the wrap, three resets in mid-sequence and a marker taken in the first cycle after reset.

@@ -557,4 +557,4 @@ The stage starts from the top's final database of release 1.0 and keeps the slic
 4. A new cell that drives a D pin starts where the pin's old driver stood, and the others start at the mean of the placed pins on their nets. Every start cell is locked while the router's edit session legalizes the new cells, taking out fill only where a new cell needs room, and routes the nets that changed, globally and in detail.
 5. Slew, setup and hold are repaired on the extracted routes, the nets that the repair touched are routed again, and fill, the final report, extraction and the GDS merge follow as in the main flow. Hold is repaired only where it fails. A margin of zero or more would pad every narrow hold endpoint of the whole top (294 in the first trial, 230 buffers), which release 1.0 already signed off.
 
-The ECO's own targets are at most 300 cells added, no start cell moved and no register added. The first two are the sign-off figures ``cells_added`` and ``cells_moved``, repair buffers included, and stand as goals in the ECO's configuration. The third is held by the ECO script, which creates only the cone's combinational cells, and by the frozen clock tree, whose sinks sign-off compares with the start. Sign-off runs on its own configuration, which holds the locked limits of ``sumbe_acc``, proves the ECO'd netlist equal to the new netlist, and compares the result with release 1.0's routed top: ports, pins, pin order, outline, the clock tree and placement, with the removed gates listed as exceptions.
+The ECO's own targets are at most 300 cells added, no start cell moved and no register added. The first two are the sign-off figures ``cells_added`` and ``cells_moved``, repair buffers included, and stand as goals in the ECO's configuration. For the third, a goal holds the patched RTL's synthesized registers to release 1.0's 6,130, and the frozen clock tree, whose sinks sign-off compares with the start, fails on any flop that the layout adds. Sign-off runs on its own configuration, which holds the locked limits of ``sumbe_acc``, proves the ECO'd netlist equal to the new netlist, and compares the result with release 1.0's routed top: ports, pins, pin order, outline, the clock tree and placement, with the removed gates listed as exceptions.

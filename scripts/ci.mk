@@ -42,6 +42,7 @@ ci:
 	$(call ci_step,signoff_slice,$(call signoff_step,signoff_slice,signoff/acc_slice.toml,--only $(SIGNOFF_ONLY)))
 	$(call ci_step,signoff_top,$(call signoff_step,signoff_top,signoff/sumbe_acc.toml,--only $(SIGNOFF_ONLY)))
 	$(call ci_step,eco_sources,$(MAKE) --no-print-directory eco-src)
+	$(call ci_step,eco_step,$(call level_make,sumbe_acc,eco-step-check))
 	$(call ci_step,signoff_eco,$(call signoff_step,signoff_eco,signoff/sumbe_acc_eco.toml,--only $(SIGNOFF_ONLY)))
 	$(call ci_step,flow_slice,$(call level_make,acc_slice,ci-flow))
 	$(call ci_step,placed_slice,$(call level_make,acc_slice,check-placed))

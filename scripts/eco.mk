@@ -9,7 +9,7 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_STAMPS = $(ECO_BUILD)/stamps
 
-.PHONY: eco eco-src eco-synth eco-cone eco-layout eco-views eco-handoff eco-checks
+.PHONY: eco eco-src eco-synth eco-cone eco-layout eco-views eco-handoff eco-checks eco-step-check
 
 eco:
 	$(call level_make,sumbe_acc,views)
@@ -86,6 +86,14 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.hash
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
 	cp $< $@
 
+# FROZEN EXCEPTIONS
+# The removed cells, as the ECO's sign-off configuration lists them.
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO_STAMPS)/layout.done
+	@echo "except = ["
+	@sed 's/.*/  "&",/' $(ECO_RESULTS)/5_eco_removed.txt
+	@echo "]"
+
 # VIEWS AND HAND-OFF
 # The ECO'd top's views and hand-off come from the main rules, run with the
 # ECO's build folder as the level's.
@@ -108,10 +116,23 @@ eco-view-sessions:
 eco-handoff: eco-views
 	$(call ECO_LEVEL_MAKE,handoff-level)
 
+# TILE BASE STEP
+# The patched configuration block alone, its step against a plain add for
+# every run of ones and 40,000 random bases.
+.PHONY: eco-step-check
+ECO_STEP_RTL ?= $(ECO_SRC)/rtl
+eco-step-check: eco-src
+	@mkdir -p build/checks
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module acc_config_step_tb \
+	  -Mdir $(ECO_BUILD)/step_check -o step_tb $(ECO_STEP_RTL)/sumbe_pkg.sv $(ECO_STEP_RTL)/acc_config.sv \
+	  tests/eco_step/acc_config_step_tb.sv > build/checks/eco_step_build.log 2>&1 || { tail -20 build/checks/eco_step_build.log; exit 1; }
+	$(ECO_BUILD)/step_check/step_tb | grep -v '^- ' | tee build/checks/eco_step.log
+	grep -q '^STEP PASS' build/checks/eco_step.log
+
 # PROJECT CHECKS
 # The checks of the top, on the ECO'd layout with the frozen slices, and on
 # the patched RTL where a check simulates it.
-eco-checks: eco-src
+eco-checks: eco-src eco-step-check
 	$(MAKE) --no-print-directory LEVEL=sumbe_acc CHECK_TAG=$(ECO_NAME) \
 	  FLOORPLAN_DEF=build/$(ECO_NAME)/final.def OUTLINE_DEF=build/sumbe_acc/floorplan.def \
 	  ROUTED_DEF=build/$(ECO_NAME)/final.def TOP_NETLIST=build/$(ECO_NAME)/final.v \
