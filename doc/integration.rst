@@ -5,6 +5,13 @@ Sumbe-ACC takes the sparse products of one tensor core's multiplier array on its
 
 Each figure names the run that made it. All of them come from the clean sign-off run of 9e19c8c, one ``make signoff`` in a clean checkout of commit 9e19c8c that built both levels, gathered their hand-off and signed them off. Top sign-off and slice sign-off below are that run's sign-off of ``sumbe_acc`` and of ``acc_slice`` (``signoff run --record signoff/sumbe_acc.toml`` and ``signoff/acc_slice.toml``, both ``SIGNOFF PASS``). The flat timing check and the scan shift check are the project's checks that the same make ran on the same builds after sign-off. Figures that rest on the register files' typical-only Liberty view are marked as estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule at the ports. After each tile-end beat the tile base steps by one, modulo 2^32, so tiles with no configuration beat between them carry labels base, base + 1, base + 2 on ``east_base`` (Sumbe-ACC interface, West beats). Release 1.0 kept the base until the next configuration beat. Firmware that configures a base before every tile sees no difference.
+
+The change is an ECO of the top alone, on release 1.0's routed database. Ports, pins, pin order, outline, the clock tree and the placement of every cell that stayed are those of release 1.0, which sign-off's ``frozen`` check compares, and the slices are release 1.0's. The figures in these notes are release 1.0's where the ECO left them unchanged. The ECO's own figures are in the runs/ record Release 1.1 ECO, and its hand-off is in ``build/handoff/sumbe_acc_eco``.
+
 Footprint, layers and orientation
 ---------------------------------
 
@@ -322,6 +329,8 @@ Hand-off
 The project's constraints take their mode and the corner's role from the environment, and without them give the flow's own mode. They also source sign-off's helper from its installation and the grade from ``build/grade``. The hand-off therefore carries them as the timer holds them after reading, one file for each mode and corner, which read alone. The corners differ in the register files' derates and in the register from which the port budgets count. Times are in ps and capacitances in fF, the units of the kit's Liberty. In the clean sign-off run the six files of each level held the same constraints, line for line, as those that sign-off recorded for each mode and corner, once its times and capacitances (ns and pF) were written in these units.
 
 Parasitics are extracted from the DEF by OpenROAD with the kit's rules and via resistances, as sign-off extracts them, a session for each corner. In the clean sign-off run they equalled sign-off's files at both levels, line for line but the date in the header, while the layout tool's own extractor gave 8.7% more capacitance on the slice. Sign-off's own files are not taken, because ``make signoff`` runs sign-off after the hand-off, so they could belong to an earlier database. ASAP7 has one set of extraction rules, so the three files of a level are equal.
+
+The release 1.1 top is gathered the same way, from the ECO's final database, into ``build/handoff/sumbe_acc_eco`` (``make LEVEL=sumbe_acc eco-handoff``), with the same twenty files under the name ``sumbe_acc``. The slices' hand-off is release 1.0's.
 
 The files below are those of each level L (``acc_slice`` and ``sumbe_acc``), as gathered in the clean sign-off run. Its ``handoff-check`` found 20 of 20 files at each level, none empty, and no empty GDS cell but the register files' (257 cells in the slice's GDS and 298 in the top's), and both manifests name commit 9e19c8c.
 

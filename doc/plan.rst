@@ -473,7 +473,7 @@ Mutants that survive
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and the benches must catch 85% of the first draw and 70% of the second. Six mutants survived the last sign-off runs, since no functional run shows them at the block's ports. One more survivor, a touched flag of slice 4 that is never set, showed a gap in the bench, and the drain run now drains a tile that touches every coordinate once.
 
-Four of the six change something that the Sumbe-ACC interface now states (sections Slice ports and Test mode), and a check of each rule catches them. The slice's rules are checked at its ports and at its register files' pins, in every slice of the top. The design's own bench may not reach inside the block, so these checks are bound into the slice and its register files in an extra bench of the slice, which runs the workload, drain, tiles, reset and random runs. Sign-off counts an extra bench everywhere but at a release, where the three slice mutants that only it catches count as survivors again. The top's survivor is caught by the design's own bench, in its test-mode run.
+Four of the six change something that the Sumbe-ACC interface now states (sections Slice ports and Test mode), and a check of each rule catches them. The slice's rules are checked at its ports and at its register files' pins, in every slice of the top. The design's own bench may not reach inside the block, so these checks are bound into the slice and its register files in an extra bench of the slice, which runs the workload, drain, tiles, reset and random runs. Sign-off counts an extra bench everywhere but at a release, where the three slice mutants that only it catches count as survivors again. Moving the checkers into the design's own bench was tried, and sign-off's design check refused it, since that bench may not reach inside the design (runs/ record Slice checkers in the counted bench). The top's survivor is caught by the design's own bench, in its test-mode run.
 
 .. list-table::
    :header-rows: 1
@@ -557,4 +557,4 @@ The stage starts from the top's final database of release 1.0 and keeps the slic
 4. A new cell that drives a D pin starts where the pin's old driver stood, and the others start at the mean of the placed pins on their nets. Every start cell is locked while the router's edit session legalizes the new cells, taking out fill only where a new cell needs room, and routes the nets that changed, globally and in detail.
 5. Slew, setup and hold are repaired on the extracted routes, the nets that the repair touched are routed again, and fill, the final report, extraction and the GDS merge follow as in the main flow. Hold is repaired only where it fails. A margin of zero or more would pad every narrow hold endpoint of the whole top (294 in the first trial, 230 buffers), which release 1.0 already signed off.
 
-The ECO's own targets are at most 300 cells added, no start cell moved and no register added. The first two are the sign-off figures ``cells_added`` and ``cells_moved``, repair buffers included, and stand as goals in the ECO's configuration. For the third, a goal holds the patched RTL's synthesized registers to release 1.0's 6,130, and the frozen clock tree, whose sinks sign-off compares with the start, fails on any flop that the layout adds. Sign-off runs on its own configuration, which holds the locked limits of ``sumbe_acc``, proves the ECO'd netlist equal to the new netlist, and compares the result with release 1.0's routed top: ports, pins, pin order, outline, the clock tree and placement, with the removed gates listed as exceptions.
+The ECO's own targets are at most 300 cells added, no start cell moved and no register added. The first two are the sign-off figures ``cells_added`` and ``cells_moved``, repair buffers included, and stand as goals in the ECO's configuration. For the third, a goal holds the patched RTL's synthesized registers to release 1.0's 6,130, and the frozen clock tree, whose sinks sign-off compares with the start, fails on any flop that the layout adds. In the release 1.1 sign-off run the ECO added 248 cells (129 from the cone and 119 repair buffers), removed 87, moved none, and met setup by 29.9 ps and hold by 10.0 ps (runs/ record Release 1.1 ECO). Sign-off runs on its own configuration, which holds the locked limits of ``sumbe_acc``, proves the ECO'd netlist equal to the new netlist, and compares the result with release 1.0's routed top: ports, pins, pin order, outline, the clock tree and placement, with the removed gates listed as exceptions.

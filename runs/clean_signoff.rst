@@ -68,7 +68,7 @@ The slice's drop rose from 0.35% to 0.78% of its 0.8% share when it became wider
 
 What sign-off says it did not check: LVS traced the GDS's metal and vias to the cells' pins and extracted no device, since ASAP7 has no LVS deck. The DRC deck ran on a sample of windows (36 of 112 in the slice, 263 of 1,311 at the top) and left out the 11 and 16 rules that stock blocks also break (28,018 and 413,504 markers). The register files have no layout and stand as their LEF pins. The top's ``rst_n`` crossing into the west registers rests on its written reason, and the top times the slices by their Liberty views, not flat, which the project's own flat check covers.
 
-The top's repair on the routed wires came in with top run 17. In top run 16 the flow's stage report (``make report`` at FF) read hold at nine slice scan inputs from -1.9 to -15.6 ps, where the global-route repair had met them. With the routed repair, sign-off's ``--only slack`` on run 17 read +10.3 ps of hold at the top and named no slice input among its worst paths, while the same stage report on run 17 still read -10.5 ps there. That difference between the stage report and sign-off was not explained. Sign-off was not run on run 16. In run 18 and the clean run, the routed repair found hold at +10.1 ps on its own reading and changed nothing.
+The top's repair on the routed wires came in with top run 17. In top run 16 the flow's stage report (``make report`` at FF) read hold at nine slice scan inputs from -1.9 to -15.6 ps, where the global-route repair had met them. With the routed repair, sign-off's ``--only slack`` on run 17 read +10.3 ps of hold at the top and named no slice input among its worst paths, while the same stage report on run 17 still read -10.5 ps there. That difference between the stage report and sign-off was not explained here. It was later traced to the stage report, which timed routed stages without wires (runs/ record Stage report hold at the slice scan inputs). Sign-off was not run on run 16. In run 18 and the clean run, the routed repair found hold at +10.1 ps on its own reading and changed nothing.
 
 Release runs
 ------------
@@ -85,3 +85,20 @@ Release runs
    SIGNOFF PASS sumbe_acc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 At the release the slice's mutant figure counts its design's bench alone, 27 of 30 caught (90%, bar 85%), since three survivors are caught only by the slice's extra bench.
+
+Release 1.1 sign-off run
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once more in a clean clone of 04f568e, with an empty build folder, after the release 1.1 ECO had landed. It took 82 minutes. It rebuilt release 1.0's slice and top, ran the ECO on the top, gathered the three hand-offs (20 of 20 files each, checked complete), signed off the slice, the frozen top and the ECO, and ran the project's checks on all three.
+
+.. code-block:: text
+
+   SIGNOFF PASS acc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumbe_acc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sumbe_acc_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   FIGURE west_to_sram_write_cycles 12
+   LATENCY PASS
+
+Release 1.0's databases came out as its clean build of 9e19c8c left them: the routed DEF, the final and synthesized netlists, the top's final database and the slice's Liberty views and LEF are identical byte for byte, and both GDS files hold the same records apart from the dates in their headers. The slice's and the frozen top's figures equal those above, and so do the recorded figures of both levels. The ECO's figures and report lines are in the runs/ record Release 1.1 ECO.
+
+``signoff run --release signoff/sumbe_acc_eco.toml`` then ran in the same clone on the same build and ended ``SIGNOFF PASS sumbe_acc_eco: 31 passed`` with nothing open, its ``record`` check passing 17 of 17 figures against the figures that the run above recorded. Release 1.0's levels were not released again, since their databases and figures are unchanged.

@@ -394,8 +394,85 @@ Each layout and sign-off run whose log we kept has one row below, the slice firs
      - 0
      - 7,923.9 in cells
      - 66,444
+   * - top ECO
+     - trial 1
+     - development build, cone matched by cell function, step as a ripple chain
+     - ECO to GDS
+     - -328 / -7,623
+     - +10.6
+     - not measured
+     - 305
+     - 0
+     - not measured
+     - not counted
+   * - top ECO
+     - trial 3
+     - development build, cone matched by simulated values, hold margin 5 ps
+     - ECO to GDS; sign-off frozen only
+     - +44.7 / 0
+     - +10.6
+     - not measured
+     - 0
+     - 0
+     - not measured
+     - 375 added
+   * - top ECO
+     - trial 4
+     - as trial 3, hold margin just under zero
+     - ECO to GDS; sign-off equiv failed on 32 registers
+     - +43.3 / 0
+     - +10.1
+     - not measured
+     - 0
+     - 0
+     - not measured
+     - 143 added
+   * - top ECO
+     - trial 6
+     - development build, values with uneven odds and equal supports, nearest copies
+     - ECO to GDS; sign-off PASS but record
+     - +14.6 / 0
+     - +10.1
+     - not measured
+     - 0
+     - 0
+     - 7,940.1 in cells
+     - 248 added, 87 removed
+   * - slice
+     - release 1.1 sign-off
+     - clean checkout of 04f568e, slice run 11 rebuilt
+     - SIGNOFF PASS, 28 checks
+     - +16.9 / none
+     - +9.4
+     - not measured
+     - not measured
+     - 0
+     - 3,728.7 in cells
+     - 25,171
+   * - top
+     - release 1.1 sign-off
+     - clean checkout of 04f568e, top run 18 rebuilt
+     - SIGNOFF PASS, 29 checks
+     - +56.2 / none
+     - +10.0
+     - not measured
+     - not measured
+     - 0
+     - 7,923.9 in cells
+     - 66,444
+   * - top ECO
+     - release 1.1 sign-off
+     - clean checkout of 04f568e, ECO of top run 18
+     - SIGNOFF PASS, 30 checks; release PASS, 31 checks
+     - +29.9 / none
+     - +10.0
+     - not measured
+     - not measured
+     - 0
+     - 7,940.1 in cells
+     - 66,605
 
-The current databases are those of the clean sign-off run (9e19c8c), which rebuilt slice run 11 and top run 18 from a clean checkout, identical in their routed DEF and netlist. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
+The current databases are those of the release 1.1 sign-off run (04f568e), which rebuilt slice run 11 and top run 18 from a clean checkout, identical to the clean sign-off run of 9e19c8c, and ran the ECO on the top. The ECO rows give the flow's setup slack after the ECO's repair, on extracted wires, in place of WNS, and the hold slack of the same report. Trials 2 and 5 are in the ECO's record. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
 
 Records of the runs that decided something:
 
@@ -408,4 +485,7 @@ Records of the runs that decided something:
 - Top sign-off (``top_signoff.rst``), which widened the supply straps for the drop at the slices' pins, cut the macro clock lead for the skew through the hierarchy, and drove the scan clock from one strong buffer.
 - Cells added by the layout (``cell_accounting.rst``), which counted the cells of each step and took out the placer's own buffers and the repair against crosstalk.
 - Clock trunk layers (``clock_trunk_layers.rst``), which gave every trunk net its layers and dropped the leaf buffers that spread the slice's clock.
-- Clean sign-off (``clean_signoff.rst``), the one ``make signoff`` from a clean checkout with the report lines of both levels, and the release runs.
+- Clean sign-off (``clean_signoff.rst``), the one ``make signoff`` from a clean checkout with the report lines of both levels, the release runs, and the release 1.1 sign-off run.
+- Stage report hold at the slice scan inputs (``flow_report_hold.rst``), which found that the top's stage report timed routed stages without wires.
+- Slice checkers in the counted bench (``slice_checkers_bench.rst``), which sign-off's design check refused.
+- Release 1.1 ECO (``eco_release_1_1.rst``), the stage on release 1.0's routed top and its trials.

@@ -28,3 +28,18 @@ sumbe_acc,setup_slack_ns,0.056217
 sumbe_acc,synth_cells,43948
 sumbe_acc,timed_endpoints,26474
 sumbe_acc,wire_length_um,680078
+sumbe_acc_eco,bench_drain_cycles,1864
+sumbe_acc_eco,bench_sustained_rate,7.813
+sumbe_acc_eco,cell_area_um2,7940.08
+sumbe_acc_eco,core_area_um2,32538.2
+sumbe_acc_eco,die_area_um2,129547
+sumbe_acc_eco,excepted_endpoints,1221
+sumbe_acc_eco,exceptions,9
+sumbe_acc_eco,hold_slack_ns,0.009966
+sumbe_acc_eco,max_delays_ns,12.066
+sumbe_acc_eco,period_ns,1.176
+sumbe_acc_eco,power_mw,436.949
+sumbe_acc_eco,setup_slack_ns,0.029928
+sumbe_acc_eco,synth_cells,43980
+sumbe_acc_eco,timed_endpoints,26474
+sumbe_acc_eco,wire_length_um,685768
