@@ -4,6 +4,8 @@
 
 .PHONY: check-floorplan check-trunks check-vt check-hier-timing check-scan-shift check-xprop check-latency checks
 
+include tools/checks.mk
+
 CHECK_LOGS := build/checks
 CHECK_THREADS := 4
 CHECK_TAG ?= $(LEVEL)
@@ -69,8 +71,8 @@ HIER_TIMING_DESIGN = CHECK_TOP=$(LEVEL) CHECK_NETLISTS="$(SLICE_NETLIST) $(TOP_N
 endif
 
 check-hier-timing: $(filter $(CHECK_LIBERTY)/%,$(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS))
-	$(call run_check,hier_timing,$(HIER_TIMING_DESIGN) CHECK_SDC=constraints/$(LEVEL).sdc CHECK_LEFS="$(CHECK_MACRO_LEFS)" \
-	  CHECK_SLOW_LIBS="$(CHECK_SLOW_LIBS)" CHECK_FAST_LIBS="$(CHECK_FAST_LIBS)" $(LAYPNR) -no_init -threads 1 -exit scripts/check_hier_timing.tcl)
+	$(call run_check,hier_timing,$(call timing_script,scripts/check_hier_timing.tcl,$(HIER_TIMING_DESIGN) CHECK_SDC=constraints/$(LEVEL).sdc CHECK_LEFS="$(CHECK_MACRO_LEFS)" \
+	  CHECK_SLOW_LIBS="$(CHECK_SLOW_LIBS)" CHECK_FAST_LIBS="$(CHECK_FAST_LIBS)"))
 
 # SCAN SHIFT
 # At the top the slices stand as their ports, since their chains are shifted
