@@ -143,16 +143,25 @@ picture:
 
 # SIGN-OFF
 # SIGNOFF_FLAGS passes options such as --record to every run: the slice, the
-# frozen top of release 1.0 and its release 1.1 ECO.
+# frozen top of release 1.0, its release 1.1 ECO, and release 1.2's gated
+# slice and the top over it. Every level's project checks run, and a failure
+# of any of them fails the target at the end.
 SIGNOFF_FLAGS ?=
 signoff: handoff
 	signoff run $(SIGNOFF_FLAGS) signoff/acc_slice.toml
 	signoff run $(SIGNOFF_FLAGS) signoff/sumbe_acc.toml
 	signoff run $(SIGNOFF_FLAGS) signoff/sumbe_acc_eco.toml
-	$(call level_make,acc_slice,checks)
-	$(call level_make,sumbe_acc,checks)
-	$(call level_make,sumbe_acc,eco-checks)
+	signoff run $(SIGNOFF_FLAGS) signoff/acc_slice_gated.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/sumbe_acc_gated.toml
+	@failed=0; \
+	for target in "acc_slice checks" "sumbe_acc checks" "sumbe_acc eco-checks" "acc_slice gated-checks" "sumbe_acc gated-checks"; do \
+	  set -- $$target; \
+	  echo "project checks: $$2 at $$1"; \
+	  $(call level_make,$$1,-k $$2) || { echo "project checks failed: $$2 at $$1"; failed=1; }; \
+	done; \
+	exit $$failed
 
 include scripts/checks.mk
 include scripts/ci.mk
 include scripts/eco.mk
+include scripts/gated.mk

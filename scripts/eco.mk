@@ -6,7 +6,9 @@
 ECO_NAME := sumbe_acc_eco
 ECO_BUILD = $(BUILD)/$(ECO_NAME)
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Each release names its own patches; later releases' patches stay out of
+# this copy, which sits under release 1.0's slice views.
+ECO_PATCHES := eco/acc_config.patch eco/bench.patch
 ECO_STAMPS = $(ECO_BUILD)/stamps
 
 .PHONY: eco eco-src eco-synth eco-cone eco-layout eco-views eco-handoff eco-checks eco-step-check
@@ -106,13 +108,6 @@ $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/layout.done flow/views.tcl $(SDC_FILE)
 	$(MAKE) --no-print-directory LEVEL=sumbe_acc LEVEL_BUILD=$(ECO_BUILD) eco-view-sessions
 	cp $< $@
 
-.PHONY: eco-view-sessions
-eco-view-sessions:
-	$(call VIEW_SESSION,slow)
-	$(call VIEW_SESSION,typical)
-	$(call VIEW_SESSION,fast)
-	cp $(LEVEL_BUILD)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
-
 eco-handoff: eco-views
 	$(call ECO_LEVEL_MAKE,handoff-level)
 
@@ -140,3 +135,13 @@ eco-checks: eco-src eco-step-check
 	  CHECK_RTL=build/$(ECO_NAME)/src/rtl checks
 
 endif
+
+# VIEW SESSIONS
+# A level's three timing views, one corner a session, with its abstract and
+# GDS, written from whatever build folder LEVEL_BUILD names.
+.PHONY: eco-view-sessions
+eco-view-sessions:
+	$(call VIEW_SESSION,slow)
+	$(call VIEW_SESSION,typical)
+	$(call VIEW_SESSION,fast)
+	cp $(LEVEL_BUILD)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
