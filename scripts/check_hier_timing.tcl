@@ -167,6 +167,37 @@ if {[llength $order]} {
     $mode $corner [expr {$latest - $earliest}] $earliest $first $latest $last]
 }
 
+# CLOCK TRANSITION
+# Every pin of the clock network, gates and tree cells inside the slices
+# included, against the specification's 60 ps.
+set clock_slew_limit [expr {[info exists ::env(CHECK_CLOCK_SLEW_PS)] ? $::env(CHECK_CLOCK_SLEW_PS) : 60.0}]
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+set clock_pins 0
+set network_pins {}
+foreach pin [get_pins -hierarchical *] {
+  if {![get_property $pin is_hierarchical] && [sta::is_clock $pin]} {
+    lappend network_pins $pin
+  }
+}
+foreach pin $network_pins {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    continue
+  }
+  incr clock_pins
+  if {$slew > $clock_slew_limit} {
+    incr over
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+result [expr {$clock_pins > 0 && $over == 0}] [format "%s %s clock transition: %.1f ps at most, at %s, over %d clock pins; %d over %.0f ps" \
+  $mode $corner $worst_slew $worst_pin $clock_pins $over $clock_slew_limit]
+
 } message]} {
   result 0 "$::env(CHECK_MODE) $::env(CHECK_CORNER): error: $message"
 }
