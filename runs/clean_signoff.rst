@@ -102,3 +102,31 @@ Release 1.1 sign-off run
 Release 1.0's databases came out as its clean build of 9e19c8c left them: the routed DEF, the final and synthesized netlists, the top's final database and the slice's Liberty views and LEF are identical byte for byte, and both GDS files hold the same records apart from the dates in their headers. The slice's and the frozen top's figures equal those above, and so do the recorded figures of both levels. The ECO's figures and report lines are in the runs/ record Release 1.1 ECO.
 
 ``signoff run --release signoff/sumbe_acc_eco.toml`` then ran in the same clone on the same build and ended ``SIGNOFF PASS sumbe_acc_eco: 31 passed`` with nothing open, its ``record`` check passing 17 of 17 figures against the figures that the run above recorded. Release 1.0's levels were not released again, since their databases and figures are unchanged.
+
+Release 1.2 sign-off run
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once more in a clean clone of 8439202, with an empty build folder, after the release 1.2 ECO had landed. It took 137 minutes, and ended with exit status 2 because one project check failed. It rebuilt release 1.0's slice and top and release 1.1's ECO of the top, ran the release 1.2 ECO on the slice, merged release 1.1's top with the gated slice and wrote its views again, gathered the five hand-offs (20 of 20 files each, checked complete), signed off all five configurations, and ran the project's checks on every level of every release.
+
+.. code-block:: text
+
+   SIGNOFF PASS acc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumbe_acc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sumbe_acc_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS acc_slice_gated: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumbe_acc_gated: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   project checks: checks at sumbe_acc
+   FAIL shift slow clock transition: 61.0 ps at most, at scan_clock_buffer/A, over 46182 clock pins; 1 over 60 ps
+   project checks failed: checks at sumbe_acc
+   project checks: eco-checks at sumbe_acc
+   FAIL shift slow clock transition: 61.0 ps at most, at scan_clock_buffer/A, over 46182 clock pins; 1 over 60 ps
+   project checks failed: eco-checks at sumbe_acc
+   project checks: gated-checks at sumbe_acc
+   FAIL shift slow clock transition: 61.0 ps at most, at scan_clock_buffer/A, over 46470 clock pins; 1 over 60 ps
+   project checks failed: gated-checks at sumbe_acc
+
+Releases 1.0 and 1.1 came out as their clean build of 04f568e left them: the routed DEFs, the final and synthesized netlists, the tops' final databases, and the slice's and the tops' LEF, Liberty views, netlist and SPEF are identical byte for byte, and the three GDS files hold the same records apart from the dates in their library and cell headers. Their figures equal those of the release 1.1 sign-off run. The gated slice's routed DEF equals the one that the development build gave.
+
+Every other item of the project's checks passed at all five levels: floorplan and scan targets, trunk layers, SLVT share, flat timing with skew and insertion, scan shift through every chain, the four-state reset run and the west-to-SRAM latency (12 cycles at worst at every level), and the release 1.1 step check. The one failure is the clock transition item that the flat timing check gained in this release. It finds the same pin at all three tops, which share release 1.0's top database: the net from the ``scan_clk`` port to ``scan_clock_buffer/A`` reaches 61.0 ps at SS in shift under the constraints' ``BUFx4`` driver (60.9 ps when OpenSTA reads sign-off's own parasitics of release 1.1's top), against 60 ps. No other clock pin of any level goes over 57.4 ps. Sign-off's electrical check judges that pin at 90 ps. The item stands in ``tb/pending``, and the top's database and constraints are frozen since release 1.0.
+
+``signoff run --release`` then ran on both release 1.2 configurations in the same clone on the same build, one after the other, and ended ``SIGNOFF PASS acc_slice_gated: 30 passed`` and ``SIGNOFF PASS sumbe_acc_gated: 30 passed`` with nothing open, their ``record`` checks passing 16 of 16 and 17 of 17 figures against the run above. At the release the slice's mutant figures count its design's bench alone: 27 of 30 over all modules (bar 85%) and 18 of 20 in control logic (bar 70%). Releases 1.0 and 1.1 were not released again, since their databases and figures are unchanged.

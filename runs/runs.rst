@@ -471,8 +471,30 @@ Each layout and sign-off run whose log we kept has one row below, the slice firs
      - 0
      - 7,940.1 in cells
      - 66,605
+   * - slice ECO
+     - release 1.2 sign-off
+     - clean checkout of 8439202, ECO of slice run 11
+     - SIGNOFF PASS, 29 checks; release PASS, 30 checks
+     - +9.2 / none
+     - +4.2
+     - not measured
+     - not measured
+     - 0
+     - 3,733.9 in cells
+     - 25,195
+   * - top over the gated slice
+     - release 1.2 sign-off
+     - clean checkout of 8439202, release 1.1's top ECO unchanged
+     - SIGNOFF PASS, 29 checks; release PASS, 30 checks
+     - +29.9 / none
+     - +10.0
+     - not measured
+     - not measured
+     - 0
+     - 7,940.1 in cells
+     - 66,605
 
-The current databases are those of the release 1.1 sign-off run (04f568e), which rebuilt slice run 11 and top run 18 from a clean checkout, identical to the clean sign-off run of 9e19c8c, and ran the ECO on the top. The ECO rows give the flow's setup slack after the ECO's repair, on extracted wires, in place of WNS, and the hold slack of the same report. Trials 2 and 5 are in the ECO's record. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
+The current databases are those of the release 1.2 sign-off run (8439202), which rebuilt slice run 11, top run 18 and release 1.1's ECO of the top from a clean checkout, identical to the release 1.1 sign-off run of 04f568e and the clean sign-off run of 9e19c8c, and ran release 1.2's ECO on the slice. The ECO rows give the flow's setup slack after the ECO's repair, on extracted wires, in place of WNS, and the hold slack of the same report. Trials 2 and 5 are in the ECO's record. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
 
 Records of the runs that decided something:
 
@@ -489,3 +511,5 @@ Records of the runs that decided something:
 - Stage report hold at the slice scan inputs (``flow_report_hold.rst``), which found that the top's stage report timed routed stages without wires.
 - Slice checkers in the counted bench (``slice_checkers_bench.rst``), which sign-off's design check refused.
 - Release 1.1 ECO (``eco_release_1_1.rst``), the stage on release 1.0's routed top and its trials.
+- Power of release 1.1 (``power_release_1_1.rst``), which split the power by group and measured the banks' rates before the clocks were gated.
+- Release 1.2 ECO (``eco_release_1_2.rst``), the stage on release 1.0's routed slice, its eight trials and the release 1.2 sign-off figures.

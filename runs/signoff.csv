@@ -13,6 +13,20 @@ acc_slice,setup_slack_ns,0.016897
 acc_slice,synth_cells,17294
 acc_slice,timed_endpoints,17756
 acc_slice,wire_length_um,227161
+acc_slice_gated,bench_drain_cycles,1864
+acc_slice_gated,bench_sustained_rate,7.813
+acc_slice_gated,cell_area_um2,3733.85
+acc_slice_gated,core_area_um2,9630.5
+acc_slice_gated,die_area_um2,10527.7
+acc_slice_gated,excepted_endpoints,0
+acc_slice_gated,exceptions,4
+acc_slice_gated,hold_slack_ns,0.004241
+acc_slice_gated,period_ns,1.176
+acc_slice_gated,power_mw,18.6998
+acc_slice_gated,setup_slack_ns,0.0092
+acc_slice_gated,synth_cells,17488
+acc_slice_gated,timed_endpoints,17788
+acc_slice_gated,wire_length_um,227391
 sumbe_acc,bench_drain_cycles,1864
 sumbe_acc,bench_sustained_rate,7.813
 sumbe_acc,cell_area_um2,7923.89
@@ -43,3 +57,18 @@ sumbe_acc_eco,setup_slack_ns,0.029928
 sumbe_acc_eco,synth_cells,43980
 sumbe_acc_eco,timed_endpoints,26474
 sumbe_acc_eco,wire_length_um,685768
+sumbe_acc_gated,bench_drain_cycles,1864
+sumbe_acc_gated,bench_sustained_rate,7.813
+sumbe_acc_gated,cell_area_um2,7940.08
+sumbe_acc_gated,core_area_um2,32538.2
+sumbe_acc_gated,die_area_um2,129547
+sumbe_acc_gated,excepted_endpoints,1221
+sumbe_acc_gated,exceptions,9
+sumbe_acc_gated,hold_slack_ns,0.009966
+sumbe_acc_gated,max_delays_ns,12.066
+sumbe_acc_gated,period_ns,1.176
+sumbe_acc_gated,power_mw,166.868
+sumbe_acc_gated,setup_slack_ns,0.029928
+sumbe_acc_gated,synth_cells,43980
+sumbe_acc_gated,timed_endpoints,26474
+sumbe_acc_gated,wire_length_um,685768
