@@ -1,7 +1,7 @@
 Sumbe-ACC design review
 =======================
 
-The plan was broken against concrete cases worked through it step by step: area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's hazards. Each row is a fault shown by such a case, with its fix or the reason for none, and the testbench run (``+test=NAME``) or layout run that covers it. DR-1 to DR-11 come from the first review of the plan, DR-12 to DR-16 from a second review, and DR-17 to DR-21 from recomputing the budgets while the plan and the interface were written. DR-22 to DR-24 are faults found while the design was built. DR-25 to DR-30 come from a review of the release 1.1 ECO, whose reviewer got the requirements, the interface and the ECO's plan and worked the new label rule through them. The plan and the interface carry the fixes below.
+The plan was broken against concrete cases worked through it step by step: area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's hazards. Each row is a fault shown by such a case, with its fix or the reason for none, and the testbench run (``+test=NAME``) or layout run that covers it. DR-1 to DR-11 come from the first review of the plan, DR-12 to DR-16 from a second review, and DR-17 to DR-21 from recomputing the budgets while the plan and the interface were written. DR-22 to DR-24 are faults found while the design was built. DR-25 to DR-30 come from a review of the release 1.1 ECO, whose reviewer got the requirements, the interface and the ECO's plan and worked the new label rule through them. DR-31 to DR-36 come from a review of the release 1.2 ECO, whose reviewer got the requirements, the plan, the interface and the ECO's plan, patch and stage script, and worked the gated clocks through them on the stage's first built layout. The plan and the interface carry the fixes below.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,33 @@ The plan was broken against concrete cases worked through it step by step: area 
      - low
      - The plan cites West beats and lists the run's cases.
      - ``+test=tile_labels``: tiles with no configuration beat between them, a configuration beat right after a marker, the wrap, three resets in mid-sequence and a marker taken in the first cycle after reset.
+   * - DR-31
+     - The stage hung each gate's clock on the input net of the tree cell that fed the register file's clock buffer, and placed the gate beside that buffer at the macro's edge. The tap nets grew to reach the gates (``clknet_leaf_2_clk`` from 71.9 to 140.1 um), and 17 clock pins went over the specification's 60 ps at SS, up to 76.5 ps at the CLK pins of bank 4's gates, with flops below those taps clocked up to 25.7 ps later. Sign-off's electrical check judges these pins at 90 ps and passed.
+     - high
+     - The gates stand in for the tree cell that fed the clock buffer. Where it fed that register file alone (the pad buffers of banks 0, 1 and 5, which then go) the gates take its input net, which already reaches them. Where it also feeds flops it stays, and a twin of it at its own site drives the two gates. The tap nets keep their length and load. The project's flat timing check now measures every clock pin against 60 ps at SS and FF, at both levels.
+     - The flat timing check's clock transition items (which failed on the first layout), and the release 1.2 sign-off run.
+   * - DR-32
+     - The gate checks the bank's enable about one tree stage ahead of the macro pin, and the read enable settles late. With the netlist's RVT gate (63 ps of setup at SS) the read enables of seven banks missed by up to 28 ps, and repair took 410 cells to reach -2 ps. With the SLVT gate the margin was +0.84 ps in the layout's view.
+     - medium
+     - The layout uses the SLVT gate (36 ps of setup). On five banks the twin buffer of DR-31 clocks the gate one buffer later, which gives the enable that time. A wider enable that settles earlier was not taken, because the release gates each clock with the bank's own enable and changes nothing else in the RTL.
+     - Sign-off slack of ``acc_slice_gated``, and the flat timing check under the top.
+   * - DR-33
+     - The first layout added 165 cells against the 150-cell target: 91 hold buffers that padded endpoints which met hold narrowly (a hold margin of zero), and 56 tie cells from repair splitting release 1.0's write-mask tie nets, which the change does not touch.
+     - medium
+     - Hold is repaired only where it fails (a margin just under zero), and the tie nets are held as they are during the edit.
+     - Sign-off ``frozen`` and ``goals`` of ``acc_slice_gated`` (``cells_added``).
+   * - DR-34
+     - The plan named gate tests that did not exist. A gate enable tied high or a test enable tied low changes no output in functional mode, so no run fails on them.
+     - medium
+     - The gate tests are in ``eco/gate_bench.patch``. A gate that stays open only costs power, and a test enable held low shows only in test mode, so neither can fail a test of function. Sign-off's rules replace the first after a proof that no output changes and set the second aside. Neither was in the draw of the release 1.2 runs, and both are listed as untestable from the ports.
+     - ``+test=reset`` (first read and write of every bank after each of nine resets), ``+test=collisions`` (a read right after a write to the same word, in every bank), ``+test=drain`` (a marker right after the last update), ``+test=test_mode`` (shift mode entered and left, then traffic), and the mutants of ``acc_slice_gated``.
+   * - DR-35
+     - On the first layout the macro clock pins arrived 15 to 23 ps earlier than in release 1.0, against the plan's claim, and skew inside the slice grew to 55.8 ps against its 50 ps share. The stage's "was at" arrivals were printed without the routed wires' delay.
+     - low
+     - With DR-31's rule the pins land near release 1.0's arrivals (runs/ record Release 1.2 ECO). The stage extracts the start for timing before it prints.
+     - The flat timing check (skew and insertion) and the stage's printed arrivals before and after.
+   * - DR-36
+     - The stage created the gates and their nets under unescaped names (``g_bank[0].u_bank.u_read_gate.u_icg``) beside the database's escaped ones. In sign-off 40 nets had no parasitics, and in the flat check the 16 gated nets of every slice had none.
+     - low
+     - The stage escapes the names as the database spells them.
+     - Sign-off ``parasitics`` of ``acc_slice_gated``, and the flat check's count of nets without parasitics (95, as in release 1.1).

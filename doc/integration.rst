@@ -12,6 +12,15 @@ Release 1.1 changes one rule at the ports. After each tile-end beat the tile bas
 
 The change is an ECO of the top alone, on release 1.0's routed database. Ports, pins, pin order, outline, the clock tree and the placement of every cell that stayed are those of release 1.0, which sign-off's ``frozen`` check compares, and the slices are release 1.0's. The figures in these notes are release 1.0's where the ECO left them unchanged. The ECO's own figures are in the runs/ record Release 1.1 ECO, and its hand-off is in ``build/handoff/sumbe_acc_eco``.
 
+Release 1.2
+-----------
+
+Release 1.2 gates the clocks of the slices' register files, which changes power and nothing at the ports. Each register file's read and write clock pins are clocked only in the cycles that read or write it, and ``test_mode`` holds them open, so scan shift clocks them as before. The block draws 166.9 mW on the sustained workload instead of 436.9 mW (18.70 mW in each slice instead of 52.46 mW, estimates), so four instances take about 0.67 W instead of 1.75 W, and the static drop in a slice falls from 0.78% to 0.33% of the supply.
+
+The change is an ECO of the slice on release 1.0's routed database. The slice's abstract is release 1.0's line for line, so the top's database is release 1.1's, unchanged, and only the merged GDS and the timing views differ. Pins, ports, outline and the block's clock arrivals are those of release 1.1 within the figures of the runs/ record Release 1.2 ECO. Its hand-off is in ``build/handoff/acc_slice_gated`` (the slice) and ``build/handoff/sumbe_acc_gated`` (the block), twenty files each under the names ``acc_slice`` and ``sumbe_acc``.
+
+The chip drives ``scan_clk`` into the block's south edge, and under the constraints' driver (``BUFx4``) the net from that pin to the block's first scan clock buffer reaches 60.9 ps at SS in shift, against 60 ps for clock nets. A stronger driver at the chip's side keeps it under the limit. The pin is release 1.0's and has not moved.
+
 Footprint, layers and orientation
 ---------------------------------
 

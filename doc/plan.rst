@@ -242,6 +242,7 @@ Clocks, reset and test
 - ``west_ready`` is the ready flop ANDed with the asynchronously asserted output of the synchronizer, so it falls as soon as reset is asserted. It rises no earlier than the slices' reset ends. The path from ``rst_n`` to ``west_ready`` is bound to 300 ps in the constraints (Sumbe-ACC design review, DR-20).
 - The functional slice ports (``prod*``, ``cfg_saturate``, ``drain_*``, ``rst_n``) are flops at the slice edge. ``scan_en`` and ``test_mode`` are buffered straight to their loads, and ``scan_in`` and ``scan_out`` are a chain's first input and last output.
 - Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``acc_clock_gate``, with the test enable on ``test_mode``. They gate the touched rows, the port FIFOs, the slot FIFO and the sort stages.
+- From release 1.2, each register file's ``rclk`` and ``wclk`` also come through a clock gate in ``acc_sram``, enabled by the bank's read and write enable, with ``test_mode`` holding both open (Release 1.2 ECO below). In releases 1.0 and 1.1 both pins take ``clk`` directly.
 - Full scan. Flops are swapped for ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitched by location after the first global placement. Each slice has 4 chains and the top 8, which gives ``scan_in[39:0]`` and ``scan_out[39:0]``. The synchronizer's flops have an asynchronous clear, for which the kit has no scan flop, so they stay out of the chains and no chain ends on the first stage.
 
 The slice's 3,961 scan flops form chains of 991, 991, 991 and 988 flops, and the top's 6,128 (the two synchronizer flops stay plain) form eight chains of 766. A load at 100 MHz takes 9.9 us.
@@ -558,3 +559,31 @@ The stage starts from the top's final database of release 1.0 and keeps the slic
 5. Slew, setup and hold are repaired on the extracted routes, the nets that the repair touched are routed again, and fill, the final report, extraction and the GDS merge follow as in the main flow. Hold is repaired only where it fails. A margin of zero or more would pad every narrow hold endpoint of the whole top (294 in the first trial, 230 buffers), which release 1.0 already signed off.
 
 The ECO's own targets are at most 300 cells added, no start cell moved and no register added. The first two are the sign-off figures ``cells_added`` and ``cells_moved``, repair buffers included, and stand as goals in the ECO's configuration. For the third, a goal holds the patched RTL's synthesized registers to release 1.0's 6,130, and the frozen clock tree, whose sinks sign-off compares with the start, fails on any flop that the layout adds. In the release 1.1 sign-off run the ECO added 248 cells (129 from the cone and 119 repair buffers), removed 87, moved none, and met setup by 29.9 ps and hold by 10.0 ps (runs/ record Release 1.1 ECO). Sign-off runs on its own configuration, which holds the locked limits of ``sumbe_acc``, proves the ECO'd netlist equal to the new netlist, and compares the result with release 1.0's routed top: ports, pins, pin order, outline, the clock tree and placement, with the removed gates listed as exceptions.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 gates the register files' clocks. Each register file's Liberty view charges 1.345 pJ on every edge of each clock pin, whether or not the port is used, so the 16 clock pins of a slice draw 36.6 mW of the slice's 52.46 mW in the sustained workload, while a bank is read on about one cycle in ten and written on one in fifteen (runs/ record Power of release 1.1). A gate on each pin leaves the pins about 3.0 mW, so we expect about 18.9 mW a slice and 168 mW for the block, against goals of 30 mW and 260 mW. The fixed 1.5 mW that the analysis adds for each register file (12 mW a slice) stays. All these figures are estimates, because they rest on the register files' typical-only view.
+
+Logic
+~~~~~
+
+``acc_sram`` takes ``test_mode`` and puts an ``acc_clock_gate`` in front of each clock pin of its macro: ``rclk`` is enabled by the bank's ``read_enable`` and ``wclk`` by its ``write_enable``, and ``test_mode`` holds both gates open. ``acc_slice`` passes its ``test_mode`` to every bank. Nothing else changes. The macro holds ``rdata_out`` while ``ren_in`` is low, so a read gate that is closed changes no output, and function at the slice's ports is unchanged. The enables are the same nets as the macro's ``ren_in`` and ``wen_in``. The read enable is combinational from the pipes' and the drain's stage registers and settles late in the cycle.
+
+The RTL change is ``eco/acc_sram_gate.patch`` and the gate tests are ``eco/gate_bench.patch``. Release 1.2's source copy under ``build/acc_slice_gated/src`` takes release 1.1's two patches and then these two, while release 1.1's copy keeps its own two, because the gated ``acc_sram`` under release 1.0's slice views would fail the top's level check.
+
+ECO stage
+~~~~~~~~~
+
+The stage starts from the slice's final database of release 1.0.
+
+1. The patched slice is synthesized with release 1.0's settings. Its netlist is the reference that sign-off proves the result equal to, and names the 16 gates. A script lists each gate with the macro clock pin that it drives and the macro pin that shares its enable.
+2. In the routed database each gate is created under its netlist name and placed beside the register file's own clock buffer from the tree step, which it drives. Its enable is the net on the macro's ``ren_in`` or ``wen_in``, and its test enable the nearest copy of ``test_mode`` that the slice's other gates use.
+3. The gate stands in for the tree cell that fed that clock buffer, so the macro pin keeps about its release 1.0 arrival. Where that cell fed the register file alone (the pad buffers of banks 0, 1 and 5), the gates take its input net, which already reaches them, and the cell is removed. Where it also feeds other cells it stays, and a twin of it (``BUFx6f``) at its own site, on the same input net, drives the register file's two gates. The tap nets above keep their length and load, so the flops below them keep their clocks and every clock pin stays under 60 ps. Hanging the gates on the tap nets directly, as a first layout did, stretched those nets to 140 um and took 17 clock pins over 60 ps (Sumbe-ACC design review, DR-31).
+4. The gate checks its enable earlier than the macro pin takes ``ren_in``, by one stage of the tree less the twin buffer where there is one, and the read enable settles late. The RVT gate's setup at SS is 63 ps against the SLVT gate's 36 ps, so the layout uses ``ICGx1_ASAP7_75t_SL``. With the RVT gate and no twin buffers, the enables of seven banks missed by up to 28 ps, and repair took 410 cells to reach -2 ps (DR-32).
+5. The clock trunks are found again, since the gates change which nets lie above the leaf buffers, and keep M5 and M6. The write masks' tie nets are held as they are. Every start cell is locked while the router's edit session legalizes the new cells and routes the changed nets. Slew, setup and hold are repaired on the extracted routes, hold only where it fails, and fill, the final report, extraction and the GDS merge follow as in the main flow.
+
+The slice's abstract must equal release 1.0's line for line, which the view step checks, so the top's database does not change. The top of release 1.2 is release 1.1's routed top, unchanged, with its GDS merged again over the gated slice and its timing views written again over the gated slice's.
+
+The ECO's own targets are at most 150 cells added, no start cell moved, no register added and at most 30 mW for the slice, and at most 260 mW for the block. Each is a goal in the sign-off configurations ``acc_slice_gated`` and ``sumbe_acc_gated``.
+
