@@ -106,6 +106,55 @@ The figures after the ECO come from the release 1.2 sign-off run, one ``make sig
      - the same
 
 
+Power by group on the workload, split as in the runs/ record Power of release 1.1 (register-file clock pins from the Liberty's 1.345 pJ an edge and each pin's annotated activity; the other groups as sign-off's clock report groups the instances). The top is the top's own cells and eight times the slice run. All are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group, mW
+     - Slice before
+     - Slice after
+     - Block before
+     - Block after
+   * - Register-file clock pins
+     - 36.599
+     - 2.995
+     - 292.789
+     - 23.956
+   * - Register files' other pins and leakage
+     - 1.118
+     - 1.118
+     - 8.941
+     - 8.941
+   * - Fixed, 1.5 mW a register file
+     - 12.000
+     - 12.000
+     - 96.000
+     - 96.000
+   * - Clock tree, gates included
+     - 0.867
+     - 0.711
+     - 9.920
+     - 8.667
+   * - Registers
+     - 1.090
+     - 1.090
+     - 14.191
+     - 14.191
+   * - Other logic
+     - 0.787
+     - 0.787
+     - 15.108
+     - 15.112
+   * - ``power_mw``
+     - 52.460
+     - 18.700
+     - 436.949
+     - 166.868
+
+The 16 new gates draw 0.014 mW a slice and the five new clock buffers 0.031 mW. The slice's clock tree draws less than before because the 16 clock buffers of the register files now switch only when their gate opens. The register-file clock pins came out at 2.995 mW a slice against the 2.994 mW expected from the banks' rates. The block's groups sum to ``power_mw`` within 0.001 mW.
+
 Register-file clock arrivals at SS, from the stage's prints on the extracted routes before and after the edit:
 
 .. list-table::
