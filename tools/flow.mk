@@ -56,6 +56,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl \
   LAYOUT_PARTS_TCL=$(CURDIR)/tools/layout_parts.tcl \
   ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl \
+  EXTRACT_TCL=$(CURDIR)/tools/extract.tcl \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # $(1): ORFS targets
@@ -75,7 +76,7 @@ endef
 # A script of OpenROAD commands on a saved step, in laypnr.
 # $(1): script, $(2): variables for it
 define layout_script
-	$(2) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit $(1)
+	EXTRACT_TCL=$(CURDIR)/tools/extract.tcl $(2) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit $(1)
 endef
 
 # Pictures come from openroad, since laypnr draws none.
