@@ -15,8 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(EXTRACT_TCL)
+extract_for_timing
 report_wns
 report_worst_slack -max
 report_worst_slack -min

@@ -103,7 +103,7 @@ ECO_LEVEL_MAKE = $(call level_make,sumbe_acc,LEVEL_BUILD=$(ECO_BUILD) HANDOFF_DI
   HANDOFF_WORK=$(HANDOFF)/work/$(ECO_NAME) $(1))
 
 eco-views: $(ECO_STAMPS)/views.done
-$(ECO_STAMPS)/views.done: $(ECO_STAMPS)/layout.done flow/views.tcl $(SDC_FILE)
+$(ECO_STAMPS)/views.done: $(ECO_STAMPS)/layout.done flow/views.tcl tools/extract.tcl $(SDC_FILE)
 	mkdir -p $(ECO_BUILD)/views
 	$(MAKE) --no-print-directory LEVEL=sumbe_acc LEVEL_BUILD=$(ECO_BUILD) eco-view-sessions
 	cp $< $@

@@ -64,7 +64,8 @@ GATED_LAYOUT_MAKE = $(LAYOUT_MAKE) WORK_HOME=$(GATED_BUILD)
 # Hold is repaired where it fails, without padding the endpoints that meet
 # it narrowly, which release 1.0 already signed off.
 GATED_HOLD_MARGIN := -0.001
-GATED_LAYOUT_INPUTS = $(GATED_GATES) flow/acc_slice/eco.tcl tools/eco/layout.tcl tools/trunk_layers.tcl $(FROZEN_SLICE)/stamps/final.done
+GATED_LAYOUT_INPUTS = $(GATED_GATES) flow/acc_slice/eco.tcl tools/eco/layout.tcl tools/trunk_layers.tcl tools/extract.tcl \
+  $(FROZEN_SLICE)/stamps/final.done
 $(GATED_STAMPS)/layout.hash: $(GATED_GATES) FORCE
 	@mkdir -p $(@D)
 	@{ cat $(GATED_LAYOUT_INPUTS); echo $(GATED_HOLD_MARGIN); } | sha256sum > $@.new
@@ -93,7 +94,7 @@ gated-frozen-except: $(GATED_STAMPS)/layout.done
 # VIEWS AND HAND-OFF
 # One corner a session, as for release 1.0, from the slice's build folder.
 gated-views: $(GATED_STAMPS)/gated_views.done
-$(GATED_STAMPS)/gated_views.done: $(GATED_STAMPS)/layout.done flow/views.tcl $(SDC_FILE)
+$(GATED_STAMPS)/gated_views.done: $(GATED_STAMPS)/layout.done flow/views.tcl tools/extract.tcl $(SDC_FILE)
 	mkdir -p $(GATED_BUILD)/views
 	$(MAKE) --no-print-directory LEVEL=acc_slice LEVEL_BUILD=$(GATED_BUILD) eco-view-sessions
 	$(MAKE) --no-print-directory LEVEL=acc_slice gated-lef-check
@@ -151,7 +152,7 @@ GATED_TOP_VARS = LEVEL_BUILD=$(GATED_TOP_BUILD) LAYOUT_RESULTS=$(GATED_TOP_RESUL
   ADDITIONAL_FAST_LIBS=$(GATED_BUILD)/views/acc_slice_fast.lib \
   ADDITIONAL_TYPICAL_LIBS=$(GATED_BUILD)/views/acc_slice_typical.lib
 gated-top-views: $(GATED_TOP_BUILD)/stamps/gated_views.done
-$(GATED_TOP_BUILD)/stamps/gated_views.done: $(GATED_TOP_BUILD)/stamps/gds.done flow/views.tcl $(SDC_FILE)
+$(GATED_TOP_BUILD)/stamps/gated_views.done: $(GATED_TOP_BUILD)/stamps/gds.done flow/views.tcl tools/extract.tcl $(SDC_FILE)
 	mkdir -p $(GATED_TOP_BUILD)/views
 	$(MAKE) --no-print-directory LEVEL=sumbe_acc $(GATED_TOP_VARS) eco-view-sessions
 	cp $< $@

@@ -7,8 +7,8 @@ read_db $::env(ECO_START_ODB)
 read_sdc $::env(ECO_START_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(EXTRACT_TCL)
+extract_for_timing
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -91,9 +91,12 @@ eco_open
 # its input net, which already reaches them, and the cell goes. Where it
 # also feeds flops, it stays, and a twin of it at its own site, on the same
 # input net, drives the two gates. Either way the tap nets above keep their
-# length and load, and the macro pins land near their release 1.0
-# arrivals, so the read path into the adders and the hold on the macro's
-# inputs stay near what was signed off.
+# length, and the macro pins land near their release 1.0 arrivals, so the
+# read path into the adders and the hold on the macro's inputs stay near
+# what was signed off. The loads do move: a tree cell that keeps its flops
+# loses the register file's buffers, and a pad's input net takes two gate
+# clock pins in place of the pad's, so flops under those cells shift by a
+# few picoseconds (the worst hold at FF fell from +9.4 to +4.2 ps).
 #
 # The enable is the bank's combinational read or write enable, which settles
 # late in the cycle, and the gate checks it about one stage of the tree
