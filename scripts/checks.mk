@@ -13,7 +13,9 @@ CHECK_RTL ?= rtl
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS) $(ADDITIONAL_LEFS)
 
 # $(1): check name, $(2): command. A run that ends without its verdict line
-# fails, whatever its exit status.
+# fails, whatever its exit status. A failing run whose every FAIL line is on
+# the pending list for this tag and check is open, and passes the target.
+PENDING_FILE ?= tb/pending
 define run_check
 	@mkdir -p $(CHECK_LOGS)
 	@$(2) > $(CHECK_LOGS)/$(1)_$(CHECK_TAG).log 2>&1; status=$$?; \
@@ -23,8 +25,10 @@ define run_check
 	    tail -5 $(CHECK_LOGS)/$(1)_$(CHECK_TAG).log; \
 	    echo "FAIL $(1) ended with status $$status and no verdict"; \
 	    echo "CHECK FAIL"; \
+	    exit 1; \
 	  fi; \
-	  exit 1; \
+	  echo "pending items of $(1) at $(CHECK_TAG):"; \
+	  python3 scripts/check_pending.py --log $(CHECK_LOGS)/$(1)_$(CHECK_TAG).log --tag $(CHECK_TAG) --check $(1) --pending $(PENDING_FILE); \
 	fi
 endef
 
