@@ -143,18 +143,20 @@ picture:
 
 # SIGN-OFF
 # SIGNOFF_FLAGS passes options such as --record to every run: the slice, the
-# frozen top of release 1.0, its release 1.1 ECO, and release 1.2's gated
-# slice and the top over it. Every level's project checks run, and a failure
-# of any of them fails the target at the end.
+# frozen top of release 1.0, its release 1.1 ECO, release 1.2's gated slice
+# and the top over it, and release 1.3's top. Every level's project checks
+# run, and a failure of any of them that the pending list does not hold
+# fails the target at the end.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := acc_slice sumbe_acc sumbe_acc_eco acc_slice_gated sumbe_acc_gated sumbe_acc_scan_clock
+SIGNOFF_CHECKS := "acc_slice checks" "sumbe_acc checks" "sumbe_acc eco-checks" "acc_slice gated-checks" \
+  "sumbe_acc gated-checks" "sumbe_acc scan-clock-checks"
 signoff: handoff
-	signoff run $(SIGNOFF_FLAGS) signoff/acc_slice.toml
-	signoff run $(SIGNOFF_FLAGS) signoff/sumbe_acc.toml
-	signoff run $(SIGNOFF_FLAGS) signoff/sumbe_acc_eco.toml
-	signoff run $(SIGNOFF_FLAGS) signoff/acc_slice_gated.toml
-	signoff run $(SIGNOFF_FLAGS) signoff/sumbe_acc_gated.toml
 	@failed=0; \
-	for target in "acc_slice checks" "sumbe_acc checks" "sumbe_acc eco-checks" "acc_slice gated-checks" "sumbe_acc gated-checks"; do \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $(SIGNOFF_FLAGS) signoff/$$config.toml || { echo "sign-off failed: $$config"; failed=1; }; \
+	done; \
+	for target in $(SIGNOFF_CHECKS); do \
 	  set -- $$target; \
 	  echo "project checks: $$2 at $$1"; \
 	  $(call level_make,$$1,-k $$2) || { echo "project checks failed: $$2 at $$1"; failed=1; }; \
@@ -165,3 +167,4 @@ include scripts/checks.mk
 include scripts/ci.mk
 include scripts/eco.mk
 include scripts/gated.mk
+include scripts/scan_clock.mk

@@ -1,0 +1,89 @@
+include = "signoff/sumbe_acc.limits.toml"
+name = "sumbe_acc_scan_clock"
+design = "designs/sumbe_acc_gated.json"
+
+[vars]
+slice_views = "build/acc_slice_gated/views"
+
+# The edit changes no logic, so release 1.1's patched RTL stays the reference.
+[files]
+synth = "build/sumbe_acc_eco/synth.v"
+def = "build/sumbe_acc_scan_clock/final.def"
+gds = "build/sumbe_acc_scan_clock/final.gds"
+
+# Release 1.1's routed top, which release 1.2 keeps, is the start.
+[frozen]
+start = "build/sumbe_acc_eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["scan_clock_buffer"]
+reason = "scan_clock_buffer, which the scan_clk port net ends on and which drives only the clock mux, is sized down in place from BUFx12f to BUFx8, whose input pin loads the 85 um port net less, to bring that net's transition under the specification's 60 ps for clock nets. Its place stays, and only the port net and the buffer's output net are routed again"
+
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "registers"
+max = 6130
+
+[[goal]]
+figure = "power_mw"
+max = 260
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sumbe_acc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sumbe_acc.sdc"]
+
+# The scan ports carry no function outside shift, so in func the tester's side takes a tenth of
+# the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Each slice counts with the gated slice's own run, its power included.
+[[macro]]
+name = "acc_slice"
+lef = "$slice_views/acc_slice.lef"
+gds = "$slice_views/acc_slice.gds"
+lib = { slow = "$slice_views/acc_slice_slow.lib", typical = "$slice_views/acc_slice_typical.lib", fast = "$slice_views/acc_slice_fast.lib" }
+report = "build/signoff/acc_slice_gated/report.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, so only the routed netlist has the chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.*"]
+modes = ["func"]
+reason = "the reset pin is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_west_in.*"]
+modes = ["func"]
+reason = "rst_n also forces west_ready low, so the west registers that follow the handshake can see its assertion. They are reset by the synchronized reset two cycles later, and at release the ready flop is still in reset, so the release never reaches them"
