@@ -19,7 +19,12 @@ Release 1.2 gates the clocks of the slices' register files, which changes power 
 
 The change is an ECO of the slice on release 1.0's routed database. The slice's abstract is release 1.0's line for line, so the top's database is release 1.1's, unchanged, and only the merged GDS and the timing views differ. Pins, ports, outline and the block's clock arrivals are those of release 1.1 within the figures of the runs/ record Release 1.2 ECO. Its hand-off is in ``build/handoff/acc_slice_gated`` (the slice) and ``build/handoff/sumbe_acc_gated`` (the block), twenty files each under the names ``acc_slice`` and ``sumbe_acc``.
 
-The chip drives ``scan_clk`` into the block's south edge, and under the constraints' driver (``BUFx4``) the net from that pin to the block's first scan clock buffer reaches 60.9 ps at SS in shift, against 60 ps for clock nets. A stronger driver at the chip's side keeps it under the limit. The pin is release 1.0's and has not moved.
+The chip drives ``scan_clk`` into the block's south edge, and under the constraints' driver (``BUFx4``) the net from that pin to the block's first scan clock buffer reaches 60.9 ps at SS in shift in releases 1.0 to 1.2, against 60 ps for clock nets. A chip that integrates one of these releases needs a stronger driver there. Release 1.3 meets the limit inside the block.
+
+Release 1.3
+-----------
+
+Release 1.3 sizes down the first buffer on the ``scan_clk`` port net, which brings that net's transition from 61.0 to 54.9 ps at SS in shift under the constraints' ``BUFx4`` driver, so the chip can drive ``scan_clk`` as it drives every other port. Nothing else changes at the ports or in function. The shift clock reaches the block's registers 2.3 ps later, and since the scan ports' budgets are referred to a register's clock pin, their margins stay: ``scan_in`` keeps +17.7 ps of hold at FF in shift and ``scan_out`` +65.7 ps (release 1.3 sign-off run). The change is an edit of release 1.1's routed top over release 1.2's gated slices, so the slice hand-off is release 1.2's (``build/handoff/acc_slice_gated``) and the block's is in ``build/handoff/sumbe_acc_scan_clock``, twenty files under the name ``sumbe_acc``. The runs/ record Release 1.3 ECO has the figures before and after.
 
 Footprint, layers and orientation
 ---------------------------------

@@ -243,6 +243,7 @@ Clocks, reset and test
 - The functional slice ports (``prod*``, ``cfg_saturate``, ``drain_*``, ``rst_n``) are flops at the slice edge. ``scan_en`` and ``test_mode`` are buffered straight to their loads, and ``scan_in`` and ``scan_out`` are a chain's first input and last output.
 - Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``acc_clock_gate``, with the test enable on ``test_mode``. They gate the touched rows, the port FIFOs, the slot FIFO and the sort stages.
 - From release 1.2, each register file's ``rclk`` and ``wclk`` also come through a clock gate in ``acc_sram``, enabled by the bank's read and write enable, with ``test_mode`` holding both open (Release 1.2 ECO below). In releases 1.0 and 1.1 both pins take ``clk`` directly.
+- ``scan_clk`` enters at the foot of the spine's channel and runs 85 um on M7 to ``scan_clock_buffer``, which drives the clock mux. From release 1.3 that buffer is a ``BUFx8``, whose small input pin keeps the port net's transition under 60 ps with the constraints' ``BUFx4`` driver (Release 1.3 ECO below).
 - Full scan. Flops are swapped for ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitched by location after the first global placement. Each slice has 4 chains and the top 8, which gives ``scan_in[39:0]`` and ``scan_out[39:0]``. The synchronizer's flops have an asynchronous clear, for which the kit has no scan flop, so they stay out of the chains and no chain ends on the first stage.
 
 The slice's 3,961 scan flops form chains of 991, 991, 991 and 988 flops, and the top's 6,128 (the two synchronizer flops stay plain) form eight chains of 766. A load at 100 MHz takes 9.9 us.
@@ -579,11 +580,24 @@ The stage starts from the slice's final database of release 1.0.
 
 1. The patched slice is synthesized with release 1.0's settings. Its netlist is the reference that sign-off proves the result equal to, and names the 16 gates. A script lists each gate with the macro clock pin that it drives and the macro pin that shares its enable.
 2. In the routed database each gate is created under its netlist name and placed beside the register file's own clock buffer from the tree step, which it drives. Its enable is the net on the macro's ``ren_in`` or ``wen_in``, and its test enable the nearest copy of ``test_mode`` that the slice's other gates use.
-3. The gate stands in for the tree cell that fed that clock buffer, so the macro pin keeps about its release 1.0 arrival. Where that cell fed the register file alone (the pad buffers of banks 0, 1 and 5), the gates take its input net, which already reaches them, and the cell is removed. Where it also feeds other cells it stays, and a twin of it (``BUFx6f``) at its own site, on the same input net, drives the register file's two gates. The tap nets above keep their length and load, so the flops below them keep their clocks and every clock pin stays under 60 ps. Hanging the gates on the tap nets directly, as a first layout did, stretched those nets to 140 um and took 17 clock pins over 60 ps (Sumbe-ACC design review, DR-31).
+3. The gate stands in for the tree cell that fed that clock buffer, so the macro pin keeps about its release 1.0 arrival. Where that cell fed the register file alone (the pad buffers of banks 0, 1 and 5), the gates take its input net, which already reaches them, and the cell is removed. Where it also feeds other cells it stays, and a twin of it (``BUFx6f``) at its own site, on the same input net, drives the register file's two gates. The tap nets above keep their length, so every clock pin stays under 60 ps. Their loads do change, since a pad's input net takes two gate clock pins in place of the pad's and a tree cell loses the register file's buffers. That moves the flops under those cells by a few picoseconds, and the slice's worst hold at FF fell from +9.4 to +4.2 ps (run record Slice hold in release 1.2). Hanging the gates on the tap nets directly, as a first layout did, stretched those nets to 140 um and took 17 clock pins over 60 ps (Sumbe-ACC design review, DR-31).
 4. The gate checks its enable earlier than the macro pin takes ``ren_in``, by one stage of the tree less the twin buffer where there is one, and the read enable settles late. The RVT gate's setup at SS is 63 ps against the SLVT gate's 36 ps, so the layout uses ``ICGx1_ASAP7_75t_SL``. With the RVT gate and no twin buffers, the enables of seven banks missed by up to 28 ps, and repair took 410 cells to reach -2 ps (DR-32).
 5. The clock trunks are found again, since the gates change which nets lie above the leaf buffers, and keep M5 and M6. The write masks' tie nets are held as they are. Every start cell is locked while the router's edit session legalizes the new cells and routes the changed nets. Slew, setup and hold are repaired on the extracted routes, hold only where it fails, and fill, the final report, extraction and the GDS merge follow as in the main flow.
 
 The slice's abstract must equal release 1.0's line for line, which the view step checks, so the top's database does not change. The top of release 1.2 is release 1.1's routed top, unchanged, with its GDS merged again over the gated slice and its timing views written again over the gated slice's.
 
 The ECO's own targets are at most 150 cells added, no start cell moved, no register added and at most 30 mW for the slice, and at most 260 mW for the block. Each is a goal in the sign-off configurations ``acc_slice_gated`` and ``sumbe_acc_gated``.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 brings the one clock pin of releases 1.0 to 1.2 that is over 60 ps under the limit. The ``scan_clk`` port net reads 61.0 ps at ``scan_clock_buffer/A`` at SS in shift. Its 85 um of M7 carry 9.9 fF, and the ``BUFx12f`` that the top's tree step placed there adds 2.26 fF of input pin, although it drives only the clock mux. A ``BUFx8`` SLVT has 0.85 fF of input pin and reaches the mux within 2.2 ps of the old cell, which brings the pin to 54.9 ps.
+
+The change is an edit of release 1.1's routed top, which release 1.2 keeps, over release 1.2's gated slice. It changes no logic, so release 1.1's patched RTL stays the reference that sign-off proves the netlist equal to.
+
+1. The buffer is sized down in place. It is narrower than the old cell and keeps its origin.
+2. The router's edit session routes the port net and the buffer's output net to the new pins, with every other cell locked. Setup and hold are repaired on the extracted routes. Slew repair is left out, because its quicker extraction reads one net of release 1.1, which sign-off passed, within a picosecond of the 90 ps limit and would split it.
+3. Fill, the final report, extraction and the GDS merge with the gated slice follow as in the main flow, and the top's views are written over the gated slice's.
+
+The ECO's own targets are at most 2 cells added, no start cell moved, 6,130 registers and at most 260 mW, goals in the sign-off configuration ``sumbe_acc_scan_clock``, whose frozen table lists the resized buffer as the one change to the clock tree.
 

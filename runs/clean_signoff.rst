@@ -130,3 +130,33 @@ Releases 1.0 and 1.1 came out as their clean build of 04f568e left them: the rou
 Every other item of the project's checks passed at all five levels: floorplan and scan targets, trunk layers, SLVT share, flat timing with skew and insertion, scan shift through every chain, the four-state reset run and the west-to-SRAM latency (12 cycles at worst at every level), and the release 1.1 step check. The one failure is the clock transition item that the flat timing check gained in this release. It finds the same pin at all three tops, which share release 1.0's top database: the net from the ``scan_clk`` port to ``scan_clock_buffer/A`` reaches 61.0 ps at SS in shift under the constraints' ``BUFx4`` driver (60.9 ps when OpenSTA reads sign-off's own parasitics of release 1.1's top), against 60 ps. No other clock pin of any level goes over 57.4 ps. Sign-off's electrical check judges that pin at 90 ps. The item stands in ``tb/pending``, and the top's database and constraints are frozen since release 1.0.
 
 ``signoff run --release`` then ran on both release 1.2 configurations in the same clone on the same build, one after the other, and ended ``SIGNOFF PASS acc_slice_gated: 30 passed`` and ``SIGNOFF PASS sumbe_acc_gated: 30 passed`` with nothing open, their ``record`` checks passing 16 of 16 and 17 of 17 figures against the run above. At the release the slice's mutant figures count its design's bench alone: 27 of 30 over all modules (bar 85%) and 18 of 20 in control logic (bar 70%). Releases 1.0 and 1.1 were not released again, since their databases and figures are unchanged.
+
+Release 1.3 sign-off run
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once more in a clean clone of 421d022, with an empty build folder and an empty HOME, after the release 1.3 edit had landed. It took 189 minutes (11,344 s, partly beside CI runs) and exited 0. It rebuilt release 1.0's slice and top, release 1.1's ECO of the top and release 1.2's ECO of the slice, ran the release 1.3 edit on release 1.1's top, gathered the six hand-offs (20 of 20 files each, checked complete), signed off all six configurations, and ran the project's checks on every level of every release.
+
+.. code-block:: text
+
+   SIGNOFF PASS acc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumbe_acc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sumbe_acc_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS acc_slice_gated: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumbe_acc_gated: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sumbe_acc_scan_clock: 30 passed; not applicable: antenna, rebuilt, faults, record
+   project checks: checks at sumbe_acc
+   OPEN shift slow clock transition: 61.0 ps at most, at scan_clock_buffer/A, over 46182 clock pins; 1 over 60 ps (pending: sumbe_acc,sumbe_acc_eco,sumbe_acc_gated/hier_timing/clock_transition@scan_clock_buffer/A)
+   CHECK OPEN
+   project checks: scan-clock-checks at sumbe_acc
+   PASS shift slow clock transition: 57.1 ps at most, at u_slice0/g_bank[4].u_bank.g_macro.u_sram_clock_buffer_1/Y, over 46470 clock pins; 0 over 60 ps
+   PASS shift slow insertion delay: 540.0 ps at most (595)
+   PASS shift fast hold: worst slack 4.8 ps between registers, at u_slice1/u_touched.g_row[8].row_flags[37]$_SDFF_PP0_/SI
+   PASS chain 39: 766 flops, not inverting, 257 of 257 bits out after 766 shifts
+   FIGURE west_to_sram_write_cycles 12
+   EXIT 0 after 11344 s
+
+Releases 1.0 to 1.2 came out as their clean build of 8439202 left them: the routed DEFs, the final and synthesized netlists, the final databases, and the LEF, Liberty views, netlists and SPEF of every view folder compared are identical byte for byte, and the five GDS files hold the same records apart from the dates in their library and cell headers. Their sign-off figures equal those of the release 1.2 sign-off run, and ``--record`` added rows for the new configuration alone. Release 1.3's routed DEF, netlist, SPEF and GDS records equal those that the development build gave from the same inputs.
+
+Every project check passed at release 1.3's top and at the gated slice, with nothing held open: floorplan and scan targets, trunk layers, SLVT share, flat timing with skew, insertion and every clock pin's transition, scan shift through every chain, the four-state reset run and the west-to-SRAM latency. The three earlier tops failed only the clock transition item on ``scan_clock_buffer/A``, which ``tb/pending`` holds for them, so their checks ended open and the make passed.
+
+``signoff run --release`` then ran on ``acc_slice_gated`` and ``sumbe_acc_scan_clock`` in the same clone on the same build, one after the other, each with its own output folder.

@@ -493,8 +493,19 @@ Each layout and sign-off run whose log we kept has one row below, the slice firs
      - 0
      - 7,940.1 in cells
      - 66,605
+   * - top edit of release 1.3
+     - release 1.3 sign-off
+     - clean checkout of 421d022, edit of release 1.1's top ECO
+     - SIGNOFF PASS, 30 checks; release PASS, 31 checks
+     - +29.9 / none
+     - +10.0
+     - not measured
+     - not measured
+     - 0
+     - 7,940.0 in cells
+     - 66,605
 
-The current databases are those of the release 1.2 sign-off run (8439202), which rebuilt slice run 11, top run 18 and release 1.1's ECO of the top from a clean checkout, identical to the release 1.1 sign-off run of 04f568e and the clean sign-off run of 9e19c8c, and ran release 1.2's ECO on the slice. The ECO rows give the flow's setup slack after the ECO's repair, on extracted wires, in place of WNS, and the hold slack of the same report. Trials 2 and 5 are in the ECO's record. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
+The current databases are those of the release 1.3 sign-off run (421d022), which rebuilt slice run 11, top run 18, release 1.1's ECO of the top and release 1.2's ECO of the slice from a clean checkout, identical to the release 1.2 sign-off run of 8439202, and ran release 1.3's edit on the top. The ECO rows give the flow's setup slack after the ECO's repair, on extracted wires, in place of WNS, and the hold slack of the same report. Trials 2 and 5 are in the ECO's record. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
 
 Records of the runs that decided something:
 
@@ -513,3 +524,5 @@ Records of the runs that decided something:
 - Release 1.1 ECO (``eco_release_1_1.rst``), the stage on release 1.0's routed top and its trials.
 - Power of release 1.1 (``power_release_1_1.rst``), which split the power by group and measured the banks' rates before the clocks were gated.
 - Release 1.2 ECO (``eco_release_1_2.rst``), the stage on release 1.0's routed slice, its eight trials and the release 1.2 sign-off figures.
+- Slice hold in release 1.2 (``slice_hold_release_1_2.rst``), which traced the gated slice's lower hold margin to the loads that its ECO moved on shared tree nets.
+- Release 1.3 ECO (``scan_clock_release_1_3.rst``), the edit on release 1.1's routed top that sized down the scan clock's first buffer, its two trials and the figures before and after.

@@ -72,3 +72,18 @@ sumbe_acc_gated,setup_slack_ns,0.029928
 sumbe_acc_gated,synth_cells,43980
 sumbe_acc_gated,timed_endpoints,26474
 sumbe_acc_gated,wire_length_um,685768
+sumbe_acc_scan_clock,bench_drain_cycles,1864
+sumbe_acc_scan_clock,bench_sustained_rate,7.813
+sumbe_acc_scan_clock,cell_area_um2,7939.99
+sumbe_acc_scan_clock,core_area_um2,32538.2
+sumbe_acc_scan_clock,die_area_um2,129547
+sumbe_acc_scan_clock,excepted_endpoints,1221
+sumbe_acc_scan_clock,exceptions,9
+sumbe_acc_scan_clock,hold_slack_ns,0.009966
+sumbe_acc_scan_clock,max_delays_ns,12.066
+sumbe_acc_scan_clock,period_ns,1.176
+sumbe_acc_scan_clock,power_mw,166.868
+sumbe_acc_scan_clock,setup_slack_ns,0.029928
+sumbe_acc_scan_clock,synth_cells,43980
+sumbe_acc_scan_clock,timed_endpoints,26474
+sumbe_acc_scan_clock,wire_length_um,685768
