@@ -160,3 +160,12 @@ Releases 1.0 to 1.2 came out as their clean build of 8439202 left them: the rout
 Every project check passed at release 1.3's top and at the gated slice, with nothing held open: floorplan and scan targets, trunk layers, SLVT share, flat timing with skew, insertion and every clock pin's transition, scan shift through every chain, the four-state reset run and the west-to-SRAM latency. The three earlier tops failed only the clock transition item on ``scan_clock_buffer/A``, which ``tb/pending`` holds for them, so their checks ended open and the make passed.
 
 ``signoff run --release`` then ran on ``acc_slice_gated`` and ``sumbe_acc_scan_clock`` in the same clone on the same build, one after the other, each with its own output folder.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acc_slice_gated: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sumbe_acc_scan_clock: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both passed with nothing open, their ``record`` checks comparing every figure with the run above. At the release the slice's mutant figures count its design's bench alone, as in release 1.2. Releases 1.0 to 1.2's other configurations were not released again, since their databases and figures are unchanged.
