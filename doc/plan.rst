@@ -591,7 +591,7 @@ The ECO's own targets are at most 150 cells added, no start cell moved, no regis
 Release 1.3 ECO
 ---------------
 
-Release 1.3 brings the one clock pin of releases 1.0 to 1.2 that is over 60 ps under the limit. The ``scan_clk`` port net reads 61.0 ps at ``scan_clock_buffer/A`` at SS in shift. Its 85 um of M7 carry 9.9 fF, and the ``BUFx12f`` that the top's tree step placed there adds 2.26 fF of input pin, although it drives only the clock mux. A ``BUFx8`` SLVT has 0.85 fF of input pin and reaches the mux within 2.2 ps of the old cell, which brings the pin to 54.9 ps.
+Release 1.3 brings the one clock pin of releases 1.0 to 1.2 that is over 60 ps under the limit. The ``scan_clk`` port net reads 61.0 ps at ``scan_clock_buffer/A`` at SS in shift. Its 85 um of M7 carry 9.9 fF, and the ``BUFx12f`` that the top's tree step placed there adds 2.26 fF of input pin, although it drives only the clock mux. A ``BUFx8`` SLVT has 0.85 fF of input pin and reaches the mux 2.3 ps after the old cell at SS, which brings the pin to 54.9 ps.
 
 The change is an edit of release 1.1's routed top, which release 1.2 keeps, over release 1.2's gated slice. It changes no logic, so release 1.1's patched RTL stays the reference that sign-off proves the netlist equal to.
 

@@ -65,7 +65,7 @@ The wire carries 9.9 fF and the buffer's pin 2.26 fF (SS, rise). Under the const
 Fix
 ---
 
-The stage sizes ``scan_clock_buffer`` down in place to ``BUFx8`` SLVT, whose input pin loads the net 1.4 fF less and which stays within 2.2 ps of the old cell's delay to the mux, so the shift clock's insertion barely moves. The cell is narrower than the old one and keeps its origin. The router's edit session then routes the two nets whose pins changed, with every other cell locked, and a repair of setup and hold on the extracted routes follows (it found nothing to do). Fill closes the freed sites, and the main flow's finishing step writes the final report and merges the GDS with the gated slice. The port net's wiring is unchanged in the final DEF, and the buffer's output net gains only a new M2 stub to the new ``Y`` pin.
+The stage sizes ``scan_clock_buffer`` down in place to ``BUFx8`` SLVT, whose input pin loads the net 1.4 fF less and which reaches the mux 2.3 ps after the old cell at SS (2.2 ps in the sizing session before routing), so the shift clock's insertion barely moves. The cell is narrower than the old one and keeps its origin. The router's edit session then routes the two nets whose pins changed, with every other cell locked, and a repair of setup and hold on the extracted routes follows (it found nothing to do). Fill closes the freed sites, and the main flow's finishing step writes the final report and merges the GDS with the gated slice. The port net's wiring is unchanged in the final DEF, and the buffer's output net gains only a new M2 stub to the new ``Y`` pin.
 
 Trials, each a whole stage run in the development build (about a minute):
 
