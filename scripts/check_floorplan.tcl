@@ -406,18 +406,24 @@ result [expr {[llength $halos] > 0 && [llength $intruders] == 0}] \
 # SCAN FLOPS
 # The reset synchronizer at the top has an asynchronous clear, which no scan
 # flop of the kit has, so its two stages stay plain and out of the chains.
+# The spare flops of release 1.4 (spare_*) are scan flops that lie on no
+# chain until a later change puts them on one.
 set scan_flops {}
+set spare_flops {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    dict set spare_flops [$inst getName] 0
+    dict set scan_flops [$inst getName] 0
+  } elseif {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && !($level eq "sumbe_acc" && [string match {u_reset_sync.*} [$inst getName]])} {
     lappend plain [$inst getName]
   }
 }
-result [expr {[llength $plain] == 0 && [dict size $scan_flops] > 0}] \
-  "scan flops: [dict size $scan_flops], plain flops: [llength $plain] [lrange $plain 0 4]"
+result [expr {[llength $plain] == 0 && [dict size $scan_flops] > [dict size $spare_flops]}] \
+  "scan flops: [expr {[dict size $scan_flops] - [dict size $spare_flops]}] and [dict size $spare_flops] spare, plain flops: [llength $plain] [lrange $plain 0 4]"
 
 # CHAINS
 # Each chain is followed from scan_in through the SI pins to scan_out. At the
@@ -485,12 +491,18 @@ for {set chain 0} {$chain < $ports} {incr chain} {
 }
 result [expr {[llength $lengths] == $chains}] "chains through scan flops: [llength $lengths] ($chains)"
 set unchained {}
+set chained_spares {}
 dict for {name count} $scan_flops {
-  if {$count != 1} {
+  if {[dict exists $spare_flops $name]} {
+    if {$count != 0} {
+      lappend chained_spares "$name ($count)"
+    }
+  } elseif {$count != 1} {
     lappend unchained "$name ($count)"
   }
 }
 result [expr {[llength $unchained] == 0}] "scan flops not in exactly one chain: [llength $unchained] [lrange $unchained 0 4]"
+result [expr {[llength $chained_spares] == 0}] "spare flops on a chain: [llength $chained_spares] [lrange $chained_spares 0 4]"
 if {[llength $lengths]} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]

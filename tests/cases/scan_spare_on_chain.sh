@@ -1,0 +1,41 @@
+#!/bin/sh
+# A spare flop is put on chain 0 in the routed DEF: the net into the first
+# flop's SI (after the port's buffers) drives the spare's SI in its place,
+# the spare's SI leaves its tie net, and the spare's QN drives that flop's
+# SI on a new net.
+set -e
+python3 - "$1" "$2.part" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+nets = text.index("\nNETS ")
+spare = re.search(r" (spare_\S+_ff0) ", text)
+if not spare:
+    sys.exit("no spare flop")
+spare = spare.group(1)
+tie = text.find(f" ( {spare} SI )", nets)
+if tie < 0:
+    sys.exit("the spare's SI is on no net")
+text = text[:tie] + text[tie + len(f" ( {spare} SI )"):]
+def net_with(pin):
+    match = re.search(r"\n    - \S+ [^;]*?" + re.escape(pin) + r"[^;]*;", text[nets:])
+    return (nets + match.start(), nets + match.end()) if match else None
+span = net_with("( PIN scan_in[0] )")
+for _ in range(8):
+    if span is None:
+        sys.exit("chain 0 not found")
+    si = re.search(r"\( (\S+) SI \)", text[span[0]:span[1]])
+    if si:
+        break
+    buffer = re.search(r"\( (\S+) A \)", text[span[0]:span[1]])
+    span = net_with(f"( {buffer.group(1)} Y )") if buffer else None
+else:
+    sys.exit("no SI pin on chain 0")
+first = si.group(1)
+start, end = span
+text = text[:start] + text[start:end].replace(f" ( {first} SI )", f" ( {spare} SI )", 1) + text[end:]
+text = text.replace("\nEND NETS", f"\n    - spare_chain_test ( {spare} QN ) ( {first} SI ) + USE SIGNAL ;\nEND NETS", 1)
+count = re.search(r"\nNETS (\d+) ;", text)
+text = text.replace(count.group(0), f"\nNETS {int(count.group(1)) + 1} ;", 1)
+open(sys.argv[2], "w").write(text)
+PY
+mv "$2.part" "$2"
