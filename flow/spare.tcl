@@ -97,11 +97,13 @@ puts "SPARE: [llength $spare_groups] groups, [llength $spare_insts] cells, [llen
 
 # LEAVES
 # A leaf net is driven by a buffer of the tree and feeds registers. It may
-# take a spare flop if its loads stay well under the limits and no other
-# spare flop took it. A flop takes the nearest leaf that no clock gate lies
-# above, if one is within reach; else the nearest leaf, gated or not, and
-# the leaf file names the gate.
+# take a spare flop if its loads stay well under the limits, its registers'
+# paths have slack to give, and no other spare flop took it. A flop takes
+# the nearest leaf that no clock gate lies above, if one is within reach;
+# else the nearest leaf, gated or not, and the leaf file names the gate. No
+# leaf farther than the largest distance is taken.
 set leaf_reach $::env(SPARE_LEAF_REACH)
+set leaf_max_distance $::env(SPARE_LEAF_MAX_DISTANCE)
 
 proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|CLKBUF|HB)} [[$inst getMaster] getName]]
@@ -225,7 +227,7 @@ foreach flop $spare_flops {
         continue
       }
       set distance [leaf_distance $leaf $fx $fy]
-      if {$ungated_only && $distance > $leaf_reach} {
+      if {($ungated_only && $distance > $leaf_reach) || $distance > $leaf_max_distance} {
         continue
       }
       if {$best eq "" || $distance < $best_distance} {

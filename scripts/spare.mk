@@ -12,12 +12,17 @@ SPARE_TOP_BUILD = $(BUILD)/$(SPARE_TOP)
 # that the project's flat timing check allows.
 SPARE_LEAF_MAX_LOADS := 15
 SPARE_LEAF_MAX_SLEW := 45
-# A flop takes an ungated leaf within this many um, else the nearest leaf.
-SPARE_LEAF_REACH := 25
+# A flop takes an ungated leaf within SPARE_LEAF_REACH um, else the nearest
+# leaf, and no leaf farther than SPARE_LEAF_MAX_DISTANCE um, since the wire
+# to the flop delays the leaf's other registers.
+SPARE_LEAF_REACH := 10
+SPARE_LEAF_MAX_DISTANCE = $(if $(filter acc_slice,$(LEVEL)),20,45)
 # Hold slack of the paths a leaf's registers capture, and setup slack of
-# those they launch, that a leaf must have before it takes a spare (ps).
-SPARE_LEAF_MIN_HOLD := 8
-SPARE_LEAF_MIN_SETUP := 10
+# those they launch, that a leaf must have before it takes a spare (ps): a
+# little over each level's worst slack in the edit session (slice: setup
+# 5.7, hold 4.8; top: setup 13.3, hold 10.1).
+SPARE_LEAF_MIN_HOLD = $(if $(filter acc_slice,$(LEVEL)),8,12)
+SPARE_LEAF_MIN_SETUP = $(if $(filter acc_slice,$(LEVEL)),10,15)
 SPARE_LEFS = $(foreach vt,R SL L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: spare spare-plan spare-layout spare-views spare-handoff spare-checks
@@ -40,7 +45,7 @@ define spare_layout_rules
 $(1)/stamps/layout.hash: $(1)/plan.tcl FORCE
 	@mkdir -p $$(@D)
 	@{ cat $(1)/plan.tcl flow/spare.tcl tools/eco/spare.tcl tools/extract.tcl $(4); \
-	   echo $(SPARE_LEAF_MAX_LOADS) $(SPARE_LEAF_MAX_SLEW) $(SPARE_LEAF_REACH) $(SPARE_LEAF_MIN_HOLD) $(SPARE_LEAF_MIN_SETUP); } | sha256sum > $$@.new
+	   echo $(SPARE_LEAF_MAX_LOADS) $(SPARE_LEAF_MAX_SLEW) $(SPARE_LEAF_REACH) $(SPARE_LEAF_MAX_DISTANCE) $(SPARE_LEAF_MIN_HOLD) $(SPARE_LEAF_MIN_SETUP); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "spare layout: inputs changed"; fi
 
 $(1)/stamps/layout.done: $(1)/stamps/layout.hash
@@ -49,7 +54,7 @@ $(1)/stamps/layout.done: $(1)/stamps/layout.hash
 	$(3) run RUN_SCRIPT=$(CURDIR)/flow/spare.tcl RUN_LOG_NAME_STEM=5_spare \
 	  ECO_START_ODB=$(2)/6_final.odb ECO_START_SDC=$(2)/6_final.sdc \
 	  SPARE_PLAN=$(1)/plan.tcl SPARE_LAYOUT_TCL=$(CURDIR)/tools/eco/spare.tcl \
-	  SPARE_LEAF_MAX_LOADS=$(SPARE_LEAF_MAX_LOADS) SPARE_LEAF_MAX_SLEW=$(SPARE_LEAF_MAX_SLEW) SPARE_LEAF_REACH=$(SPARE_LEAF_REACH) \
+	  SPARE_LEAF_MAX_LOADS=$(SPARE_LEAF_MAX_LOADS) SPARE_LEAF_MAX_SLEW=$(SPARE_LEAF_MAX_SLEW) SPARE_LEAF_REACH=$(SPARE_LEAF_REACH) SPARE_LEAF_MAX_DISTANCE=$(SPARE_LEAF_MAX_DISTANCE) \
 	  SPARE_LEAF_MIN_HOLD=$(SPARE_LEAF_MIN_HOLD) SPARE_LEAF_MIN_SETUP=$(SPARE_LEAF_MIN_SETUP)
 	test -f $(1)/results/asap7/$(DESIGN_NICKNAME)/base/5_route.odb
 	$(3) do-finish do-gds
