@@ -144,27 +144,58 @@ picture:
 # SIGN-OFF
 # SIGNOFF_FLAGS passes options such as --record to every run: the slice, the
 # frozen top of release 1.0, its release 1.1 ECO, release 1.2's gated slice
-# and the top over it, and release 1.3's top. Every level's project checks
-# run, and a failure of any of them that the pending list does not hold
-# fails the target at the end.
+# and the top over it, release 1.3's top, and release 1.4's spare slice and
+# top. The runs and every level's project checks go side by side,
+# SIGNOFF_JOBS at a time on SIGNOFF_CORES threads each; a top waits for the
+# run of the slice whose report it reads. Each logs to build/signoff-logs,
+# and the target fails at the end if a run failed, or a check failed on an
+# item that the pending list does not hold.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := acc_slice sumbe_acc sumbe_acc_eco acc_slice_gated sumbe_acc_gated sumbe_acc_scan_clock
-SIGNOFF_CHECKS := "acc_slice checks" "sumbe_acc checks" "sumbe_acc eco-checks" "acc_slice gated-checks" \
-  "sumbe_acc gated-checks" "sumbe_acc scan-clock-checks"
+SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS ?= 3
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_CONFIGS := acc_slice sumbe_acc sumbe_acc_eco acc_slice_gated sumbe_acc_gated sumbe_acc_scan_clock \
+  acc_slice_spare sumbe_acc_spare
+SIGNOFF_CHECKS := acc_slice+checks sumbe_acc+checks sumbe_acc+eco-checks acc_slice+gated-checks \
+  sumbe_acc+gated-checks sumbe_acc+scan-clock-checks acc_slice+spare-checks sumbe_acc+spare-checks
+SIGNOFF_TASKS := $(addprefix signoff/,$(SIGNOFF_CONFIGS)) $(addprefix checks/,$(SIGNOFF_CHECKS))
+.PHONY: $(SIGNOFF_TASKS)
+
 signoff: handoff
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(SIGNOFF_TASKS)
 	@failed=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run $(SIGNOFF_FLAGS) signoff/$$config.toml || { echo "sign-off failed: $$config"; failed=1; }; \
-	done; \
-	for target in $(SIGNOFF_CHECKS); do \
-	  set -- $$target; \
-	  echo "project checks: $$2 at $$1"; \
-	  $(call level_make,$$1,-k $$2) || { echo "project checks failed: $$2 at $$1"; failed=1; }; \
+	for task in $(SIGNOFF_TASKS); do \
+	  name=$$(echo $$task | tr '/+' '__'); \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo missing); \
+	  if [ "$$status" = 0 ]; then echo "PASS $$task"; else echo "FAIL $$task ($$status)"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# $(1): task, $(2): command. The task always succeeds, so that the others
+# run; its status goes beside its log.
+define signoff_task
+	@echo "running $(1)"
+	@name=$$(echo $(1) | tr '/+' '__'); \
+	{ unset MAKEFLAGS MFLAGS; $(2); } > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.status; \
+	grep -E '^SIGNOFF |^CHECK |project checks' $(SIGNOFF_LOGS)/$$name.log | sed "s|^|$(1): |" | tail -20
+endef
+
+$(addprefix signoff/,$(SIGNOFF_CONFIGS)):
+	$(call signoff_task,$@,signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(notdir $@).toml)
+
+$(addprefix checks/,$(SIGNOFF_CHECKS)):
+	$(call signoff_task,$@,$(call level_make,$(word 1,$(subst +, ,$(notdir $@))),-k $(word 2,$(subst +, ,$(notdir $@)))))
+
+# A top reads the report of its slice's run.
+signoff/sumbe_acc signoff/sumbe_acc_eco: | signoff/acc_slice
+signoff/sumbe_acc_gated signoff/sumbe_acc_scan_clock: | signoff/acc_slice_gated
+signoff/sumbe_acc_spare: | signoff/acc_slice_spare
 
 include scripts/checks.mk
 include scripts/ci.mk
 include scripts/eco.mk
 include scripts/gated.mk
 include scripts/scan_clock.mk
+include scripts/spare.mk

@@ -42,7 +42,8 @@ SIGNOFF_ONLY := lock,design,bench,mutants
 
 CI_STEPS := grade eco_sources gated_sources \
   flow_slice placed_slice floorplan_slice equiv_slice early_slice views_slice synth_top early_top \
-  signoff_top signoff_eco signoff_gated_top signoff_scan_clock_top signoff_gated_slice signoff_slice eco_step
+  signoff_top signoff_eco signoff_gated_top signoff_scan_clock_top signoff_gated_slice signoff_slice eco_step \
+  signoff_spare_slice signoff_spare_top
 .PHONY: $(addprefix ci/,$(CI_STEPS))
 
 ci:
@@ -91,6 +92,12 @@ ci/signoff_gated_top: ci/gated_sources
 ci/signoff_scan_clock_top: ci/gated_sources
 	$(call ci_step,signoff_scan_clock_top,$(call signoff_step,signoff_scan_clock_top,signoff/sumbe_acc_scan_clock.toml,--only $(SIGNOFF_ONLY)))
 
+ci/signoff_spare_slice: ci/gated_sources
+	$(call ci_step,signoff_spare_slice,$(call signoff_step,signoff_spare_slice,signoff/acc_slice_spare.toml,--only $(SIGNOFF_ONLY)))
+
+ci/signoff_spare_top: ci/gated_sources
+	$(call ci_step,signoff_spare_top,$(call signoff_step,signoff_spare_top,signoff/sumbe_acc_spare.toml,--only $(SIGNOFF_ONLY)))
+
 # SLICE THROUGH GLOBAL PLACEMENT
 # The checks of the global placement read placed.def, which the detailed
 # placement under views_slice writes again, so the views wait for them.
@@ -121,7 +128,8 @@ ci/early_top: ci/synth_top
 
 # LANES
 # These order-only prerequisites share the steps out into three lanes of
-# about equal length. Without them make gives a slot that comes free to the
+# about equal length; the two release 1.4 runs close the lanes of the top's
+# runs. Without them make gives a slot that comes free to the
 # next sign-off run, ahead of the slice's next step. No step reads the
 # results of the steps named here.
 ci/signoff_gated_top: | ci/signoff_top
@@ -129,3 +137,5 @@ ci/signoff_scan_clock_top: | ci/signoff_eco
 ci/signoff_gated_slice: | ci/early_top
 ci/signoff_slice: | ci/signoff_gated_slice
 ci/eco_step: | ci/signoff_slice
+ci/signoff_spare_slice: | ci/signoff_gated_top
+ci/signoff_spare_top: | ci/signoff_scan_clock_top
