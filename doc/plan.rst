@@ -601,3 +601,52 @@ The change is an edit of release 1.1's routed top, which release 1.2 keeps, over
 
 The ECO's own targets are at most 2 cells added, no start cell moved, 6,130 registers and at most 260 mW, goals in the sign-off configuration ``sumbe_acc_scan_clock``, whose frozen table lists the resized buffer as the one change to the clock tree.
 
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 adds spare-cell groups to release 1.2's routed gated slice and to release 1.3's routed top, so that a later release can take a fix by a change in metal and vias alone. Nothing of releases 1.0 to 1.3 changes. Each level has a scripted stage on its final database (``scripts/spare.mk``, ``flow/spare.tcl``); the top's stage reads the spare slice's views, and its GDS merges the spare slice.
+
+Group mix
+~~~~~~~~~
+
+Every group holds the same fifteen cells. The mix is chosen to build a few gates of control logic and one or two register bits:
+
+- two ``SDFHx1`` scan flops, the design's own flop, so that a flop used later can also join a chain by metal;
+- an ``XNOR2x2`` for a compare or a parity bit. The ``XNOR2x1`` and ``XOR2x1`` have pins on M2, which the held wires of a routed layout shut in (see Routing below); the ``x2`` has none;
+- an ``AOI22x1`` and an ``OAI22x1`` for two-level and-or logic, an ``AO22x1`` as a two-input mux with its selects;
+- a ``BUFx4`` of medium strength, to drive a long new wire or split a load;
+- two ``NAND2x1``, two ``NOR2x1`` and two ``INVx2`` for enables, qualifiers and polarity;
+- a ``TIELOx1`` and a ``TIEHIx1``.
+
+The flops' D, SI and SE, the inverters', buffer's, XNOR's and AO22's inputs hang on the group's ``TIELO`` (15 loads); the NAND, NOR, AOI22 and OAI22 inputs on its ``TIEHI`` (16 loads). Both stay under the fanout limit of 20 and leave four loads each for a later change. Outputs are open. Groups beside timing-critical control logic take SLVT versions of the gates and the buffer, because a threshold cannot be changed by metal: an RVT ``AO22x1`` put into the west handshake (+56.2 ps at SS) would miss by about 21 ps with the late derate, where an SLVT one passes. Flops and tie cells stay RVT in every group.
+
+Each spare flop takes its clock from a leaf net of the tree, so that sign-off and the flat timing check see no unclocked register and a later change finds the flop on a balanced clock. A leaf may take one spare flop, and only if it has at most 15 loads (the limit is 20), every load's clock transition is at or under 45 ps at SS (the project's clock-pin limit is 60 ps), the paths its registers capture have hold slack to give and those they launch setup slack (slice: 8 and 10 ps, top: 12 and 15 ps, a little over each level's worst in the edit session: 4.8 and 5.7 ps, 10.1 and 13.3 ps), and it lies within 20 um (slice) or 45 um (top) of the flop. An ungated leaf within 10 um is taken first. The first trial at the top, with no bound on the distance, hung flops up to 62 um from their leaves, took 4.3 ps of setup and reached 66 ps at a spare clock pin. The slice's ungated leaves all carry 17 to 20 loads, so every slice spare flop sits on a leaf behind a clock gate of the touched rows or the slot FIFOs; the integration notes name the gate of each.
+
+Grid and counts
+~~~~~~~~~~~~~~~
+
+The target is that every placed standard cell lies within 30 um (slice) or 40 um (top), Manhattan, of the middle of a complete group. ``scripts/spare_plan.py`` reads the grid from ``flow/LEVEL/spare_groups.txt``, puts each group into the fill nearest its anchor, and, where the grid's groups, moved to where they fit, still leave a cell out of reach, adds a group beside that cell (at most four).
+
+Slice (132.6 x 79.4 um). The rows above the macros are 41.5 um tall (y = 35.8 to 77.2 um) and run the whole core; the four macro channels (10 um) and the gap between the halves (21 um) hold cells from the core's south edge up to the macros' tops.
+
+- Channels and gap: one group each. A group at mid-height of a 34 um channel, 5 um from its sides, reaches 17 + 5 = 22 um, well inside 30. The four channels hold the bank enables beside each macro pair's pins, so their groups are SLVT. The channels of banks 2 and 3 and of banks 4 and 5 have no room for a whole group in their middle: every run of fill there is crossed by held M2 where a flop would go. Banks 2 and 3 take their group at the channel's south end (y = 8 um); banks 4 and 5 take theirs beside their enables (y = 29 um) and an RVT group at the south end.
+- Rows above the macros: one line at y = 60 um, 17 um below the north edge, whose groups 18.3 um apart leave 9.2 + 17.2 = 26.4 um to the north corners between them. Seven groups.
+- The grid gives 13 groups. Moved to where they fit (up to 9 um from their anchors in the dense west rows), they left the tops of two channels and one north-edge corner 31 to 32 um out; the plan added a group near each (f0 to f2). 16 groups, 240 cells (0.95% of 25,195), every cell within 29.6 um.
+
+Top (569.2 x 227.6 um). Every standard cell of the top stands in the 60 um spine (y = 83.7 to 143.9 um); the channels between the slices have no rows.
+
+- Two lines of groups 10 um inside the spine's edges (y = 93.7 and 133.9 um). A line's groups 55.3 um apart leave 27.7 + 10 = 37.7 um to the spine's edge midway between them; in the spine's middle a cell is 20 um from both lines, and the other line's group, offset by half a step, is 13.8 um away along it, 33.8 in all. Line a has eleven groups from end to end, line b ten between them and one at each end, so the spine's corners are 3 + 10 um from a group.
+- The spine's east end holds the east port buffers and no register within 40 um of its corners, so a group there would hang its flops on leaves 40 to 60 um away. Its two groups stand in from the corners, at (540, 100) and (548, 127) um, which leaves the corner buffers 39.0 um from a group.
+- Control logic gets groups of its own at the middle of its cells: SLVT at the west handshake (``u_west_in``), the sort-to-merge handshake (``u_merge``), the configuration (``u_config``) and the drain scheduler (``u_drain_sched``); RVT at the drain collector's column joins (``u_join1`` to ``u_join3``) and the east output register (``u_east_out``).
+- 31 groups, 465 cells (0.70% of 66,605). The front end has room for each group near its anchor; only the column 2 join's group (``u_join2``) went farther, 11.8 um north to y = 133.5 um, at the spine's upper line. The largest distance is 39.0 um, at the east end's corner buffers.
+
+Routing
+~~~~~~~
+
+Only the fill under a group goes; no start cell moves. The router's edit session routes the new tie nets and the leaves that took a flop while every other net of the start is held: its wires are copied as special wires, which the router keeps, and are given back after the route. A first trial with nothing held moved the wires of 39 neighbouring nets of the slice. Held wires also shut pins in: trials left shorts and spacing faults at spare flops, whose own M2 spans four of a row's six tracks, and at ``XNOR2x1``. The plan therefore keeps a spare off held M1, keeps the flops' M2 and its line ends clear of held M2 on the same and the next tracks, and keeps one free M2 track over every pin to be wired. With that, both routes closed with no violation and changed exactly the leaves that took a flop (32 in the slice, 62 at the top).
+
+Sign-off
+~~~~~~~~
+
+Each level has a configuration of its own (``acc_slice_spare``, ``sumbe_acc_spare``) with the level's locked limits and a frozen table on its start that keeps ports, pins, pin order, outline, placement, the clock tree and logic, with ``spare_*`` excepted and the reason given. The goals are the planned cell count (240 and 465), no start cell moved, nets rerouted at most the leaves that took a flop and the new tie nets (64 and 124), the registers as before (3,961 and 6,130), and power at most 30 and 260 mW. The slice's abstract must equal release 1.2's line for line, so the top takes the spare slice unchanged. ``scripts/check_spares.py`` checks the groups, ties, open outputs, flop clocks, tie fanout and the largest distance on each routed DEF, and the floorplan and scan check expects every spare flop on no chain.

@@ -52,7 +52,8 @@ check-vt:
 # The kit's clock gate has its rising arc only as the default beside two
 # conditional falling arcs, so with test_mode held high in shift the timer
 # drops the rising edge at every gated register. The sequential libraries
-# are therefore read from copies whose falling arcs have no condition.
+# are therefore read from copies whose falling arcs have no condition,
+# written whole before they take their names, since checks run side by side.
 CHECK_LIBERTY := build/checks/liberty
 CHECK_SLOW_LIBS = $(foreach library,$(SYNTH_CELL_LIBS),$(if $(findstring _SEQ_,$(library)),$(CHECK_LIBERTY)/$(notdir $(library)),$(library))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -61,7 +62,7 @@ CHECK_MACRO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS) $(
 
 $(CHECK_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	@sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	@sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@.$$$$ && mv $@.$$$$ $@
 
 SLICE_NETLIST ?= build/acc_slice/views/acc_slice.v
 SLICE_SPEF ?= build/acc_slice/views/acc_slice.spef
