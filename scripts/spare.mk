@@ -16,7 +16,7 @@ SPARE_LEAF_MAX_SLEW := 45
 # leaf, and no leaf farther than SPARE_LEAF_MAX_DISTANCE um, since the wire
 # to the flop delays the leaf's other registers.
 SPARE_LEAF_REACH := 10
-SPARE_LEAF_MAX_DISTANCE = $(if $(filter acc_slice,$(LEVEL)),20,45)
+SPARE_LEAF_MAX_DISTANCE = $(if $(filter acc_slice,$(LEVEL)),40,45)
 # Hold slack of the paths a leaf's registers capture, and setup slack of
 # those they launch, that a leaf must have before it takes a spare (ps): a
 # little over each level's worst slack in the edit session (slice: setup
