@@ -26,6 +26,58 @@ Release 1.3
 
 Release 1.3 sizes down the first buffer on the ``scan_clk`` port net, which brings that net's transition from 61.0 to 54.9 ps at SS in shift under the constraints' ``BUFx4`` driver, so the chip can drive ``scan_clk`` as it drives every other port. Nothing else changes at the ports or in function. The shift clock reaches the block's registers 2.3 ps later, and since the scan ports' budgets are referred to a register's clock pin, their margins stay: ``scan_in`` keeps +17.7 ps of hold at FF in shift and ``scan_out`` +65.7 ps (release 1.3 sign-off run). The change is an edit of release 1.1's routed top over release 1.2's gated slices, so the slice hand-off is release 1.2's (``build/handoff/acc_slice_gated``) and the block's is in ``build/handoff/sumbe_acc_scan_clock``, twenty files under the name ``sumbe_acc``. The runs/ record Release 1.3 ECO has the figures before and after.
 
+Release 1.4
+-----------
+
+Release 1.4 adds spare-cell groups to the slice and the top, so that a later fix can be made in metal and vias alone. Nothing changes at the ports, in function or in the slice's abstract: the spare slice's LEF equals release 1.2's line for line, and the spares drive nothing. The hand-off for chip integration is release 1.4's: ``build/handoff/acc_slice_spare`` for the slice and ``build/handoff/sumbe_acc_spare`` for the block, twenty files each under the names ``acc_slice`` and ``sumbe_acc``. Releases 1.0 to 1.3 stay as they were.
+
+Every group holds the same fifteen cells, named ``spare_GROUP_ROLE``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Role
+     - Cell (RVT group; SLVT groups take ``_SL`` for the gates and buffer)
+     - Inputs tied to
+   * - ``ff0``, ``ff1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - D, SI, SE to the group's low net; CLK on a leaf net of the tree
+   * - ``xnor0``
+     - ``XNOR2x2_ASAP7_75t_R``
+     - low
+   * - ``aoi0``, ``oai0``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - high
+   * - ``mux0``
+     - ``AO22x1_ASAP7_75t_R`` (a mux with its selects)
+     - low
+   * - ``buf0``
+     - ``BUFx4_ASAP7_75t_R``
+     - low
+   * - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - high
+   * - ``inv0``, ``inv1``
+     - ``INVx2_ASAP7_75t_R``
+     - low
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - drive ``spare_GROUP_low`` (15 loads) and ``spare_GROUP_high`` (16 loads)
+
+The groups, by the middle of their cells in um (the plan's table ``build/LEVEL/groups.tsv`` of the development build of 061850e; a group spans 2 to 5 um by 2 to 3 um):
+
+- Slice, SLVT beside the bank enables: ``c0`` (15.7, 22.0) in the channel of banks 0 and 1, ``c1`` (42.1, 7.6) at the south end of the channel of banks 2 and 3, ``c2`` (89.6, 29.3) in the channel of banks 4 and 5, ``c3`` (117.2, 22.0) in the channel of banks 6 and 7. RVT: ``gap`` (66.4, 22.0) between the halves, ``c2s`` (90.5, 7.3) at the south end of the channel of banks 4 and 5, ``u0`` to ``u6`` in the rows above the macros at (10.9, 61.4), (20.8, 65.6), (47.1, 63.5), (65.0, 61.4), (87.6, 62.6), (97.3, 56.8), (121.4, 60.1), and ``f0`` (18.7, 36.2), ``f1`` (61.5, 47.4), ``f2`` (107.8, 76.3).
+- Top, SLVT: ``west`` (17.0, 105.8) at the west handshake, ``merge`` (75.0, 102.7) at the sort-to-merge handshake, ``config`` (329.8, 119.1), ``sched`` (448.4, 121.6). RVT: ``join3`` (94.4, 122.4), ``join2`` (204.6, 133.5), ``join1`` (366.7, 123.7), ``east`` (490.7, 123.8) at the east output register, and the spine grid ``a00`` to ``a09`` along y = 93.7 um from x = 7.6 to 505.8 um, ``a10`` (540.1, 100.0), ``b00`` to ``b10`` along y = 133.9 um from x = 8.1 to 533.6 um, and ``b11`` (548.7, 127.0).
+
+Every placed standard cell lies within 29.6 um of a group's middle in the slice and 39.0 um at the top. ``scripts/check_spares.py`` lists them from a routed DEF, and the stage writes each spare flop's leaf net, its loads, transition, distance and the clock gate above it to ``5_spare_leaves.txt`` in the stage's results.
+
+How a later change uses them:
+
+- A spare gate is taken by cutting its input's via to the tie net and wiring the input to its new driver, and wiring its output to its loads. An input of the change that must stay constant keeps its tie; an input that a change frees (a gate that is bypassed or a pin that is no longer used) is re-tied to the nearest group's ``spare_GROUP_low`` or ``spare_GROUP_high`` net, through that group's ``TIELO`` or ``TIEHI``, each of which has four loads to spare under the fanout limit of 20. Take SLVT groups for paths with little slack: a threshold cannot change in metal.
+- A spare flop is already clocked: its CLK sits on a leaf net of the tree, one spare flop a leaf, so it needs no clock wiring and keeps the tree's balance. Its D is cut from the low net and wired to the new logic. In the slice, every spare flop's leaf lies behind a clock gate of the touched rows or the slot FIFOs (no ungated leaf there has room), so the flop is clocked only when that gate's row or lane is enabled; a change that needs a free-running clock moves CLK in metal to an ungated leaf and checks that leaf's limits. At the top, 38 of the 62 spare flops sit on ungated leaves.
+- To put a spare flop on a chain, cut its SI and SE from the low net, wire SE to the nearest ``scan_en`` branch, and splice it between two neighbouring flops of a chain: the earlier flop's QN into the spare's SI, and the spare's QN into the later flop's SI. The chain grows by one flop and, since ``SDFHx1`` has only QN, its inversion count changes parity, which the test program must follow; the project's floorplan and scan check then expects that flop on the chain, so its name leaves the spare list.
+
 Footprint, layers and orientation
 ---------------------------------
 
