@@ -178,3 +178,14 @@ spare-checks: gated-src
 	  SCAN_STUBS=build/$(SPARE_SLICE)/final.v SLICE_NETLIST=build/$(SPARE_SLICE)/views/acc_slice.v \
 	  SLICE_SPEF=build/$(SPARE_SLICE)/views/acc_slice.spef CHECK_RTL=build/$(GATED_SLICE)/src/rtl -k checks check-spares check-spare-faults
 endif
+
+# PICTURE
+# The groups and their reach over the level's routed DEF
+# (runs/LEVEL_spare_groups.png).
+SPARE_PICTURE_SCALE = $(if $(filter acc_slice,$(LEVEL)),4,2)
+SPARE_MACRO_LEF = $(if $(filter acc_slice,$(LEVEL)),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,build/$(SPARE_SLICE)/views/acc_slice.lef)
+.PHONY: spare-picture
+spare-picture:
+	python3 scripts/spare_picture.py --def $(ROUTED_DEF) --groups $(SPARE_TABLE) --lef $(SPARE_LEFS) \
+	  --macro-lef $(SPARE_MACRO_LEF) --target $(SPARE_TARGET) --scale $(SPARE_PICTURE_SCALE) \
+	  --out build/$(LEVEL)_spare_groups.png
