@@ -1,8 +1,8 @@
 #!/bin/sh
-# A spare flop is put on chain 0 in the routed DEF: the net into the first
-# flop's SI (after the port's buffers) drives the spare's SI in its place,
-# the spare's SI leaves its tie net, and the spare's QN drives that flop's
-# SI on a new net.
+# A spare flop is put on a chain in the routed DEF: on the first chain that
+# starts on a flop, the net into that flop's SI (after the port's buffers)
+# drives the spare's SI in its place, the spare's SI leaves its tie net, and
+# the spare's QN drives that flop's SI on a new net.
 set -e
 python3 - "$1" "$2.part" <<'PY'
 import re, sys
@@ -19,17 +19,23 @@ text = text[:tie] + text[tie + len(f" ( {spare} SI )"):]
 def net_with(pin):
     match = re.search(r"\n    - \S+ [^;]*?" + re.escape(pin) + r"[^;]*;", text[nets:])
     return (nets + match.start(), nets + match.end()) if match else None
-span = net_with("( PIN scan_in[0] )")
-for _ in range(8):
-    if span is None:
-        sys.exit("chain 0 not found")
-    si = re.search(r"\( (\S+) SI \)", text[span[0]:span[1]])
+# the first chain whose port reaches a flop's SI through buffers alone (at
+# the top, some chains go straight into a slice)
+si = None
+for chain in range(64):
+    span = net_with(f"( PIN scan_in[{chain}] )")
+    for _ in range(8):
+        if span is None:
+            break
+        si = re.search(r"\( (\S+) SI \)", text[span[0]:span[1]])
+        if si:
+            break
+        buffer = re.search(r"\( (\S+) A \)", text[span[0]:span[1]])
+        span = net_with(f"( {buffer.group(1)} Y )") if buffer else None
     if si:
         break
-    buffer = re.search(r"\( (\S+) A \)", text[span[0]:span[1]])
-    span = net_with(f"( {buffer.group(1)} Y )") if buffer else None
-else:
-    sys.exit("no SI pin on chain 0")
+if not si:
+    sys.exit("no chain reaches a flop's SI from its port")
 first = si.group(1)
 start, end = span
 text = text[:start] + text[start:end].replace(f" ( {first} SI )", f" ( {spare} SI )", 1) + text[end:]
