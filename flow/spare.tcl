@@ -135,6 +135,25 @@ proc leaf_gate {net} {
   error "SPARE: no root within 40 tree cells of [$net getName]"
 }
 
+# The latest clock arrival at any register of the level. A spare flop at
+# the end of a long wire from its leaf would be clocked later than that, and
+# set the level's insertion delay and skew: a leaf is taken only if its own
+# latest arrival, and the wire's delay at clock_ps_per_um, stay under it.
+set clock_ps_per_um $::env(SPARE_CLOCK_PS_PER_UM)
+proc clock_arrival {term} {
+  set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  set time [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $time] ? $time : 0.0}]
+}
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+  set time [get_property $pin arrival_max_rise]
+  if {[string is double -strict $time] && $time > $latest} {
+    set latest $time
+  }
+}
+puts [format "SPARE: latest clock arrival at a register %.1f ps" $latest]
+
 set leaves {}
 set refused [dict create loads 0 slew 0 slack 0]
 foreach net [$block getNets] {
@@ -193,7 +212,11 @@ foreach net [$block getNets] {
     dict incr refused slack
     continue
   }
-  lappend leaves [list $net [llength $loads] $worst $loads [leaf_gate $net]]
+  set arrival 0.0
+  foreach term $loads {
+    set arrival [expr {max($arrival, [clock_arrival $term])}]
+  }
+  lappend leaves [list $net [llength $loads] $worst $loads [leaf_gate $net] $arrival]
 }
 set free_running [llength [lsearch -all -index 4 -exact $leaves ""]]
 puts "SPARE: [llength $leaves] leaf nets may take a spare flop, $free_running of them ungated; refused: $refused"
@@ -214,7 +237,7 @@ proc leaf_distance {leaf fx fy} {
 
 set used {}
 set leaf_file [open $::env(RESULTS_DIR)/5_spare_leaves.txt w]
-puts $leaf_file "# spare flop, leaf net, loads before it, worst clock transition (ps, SS), distance (um), clock gate above"
+puts $leaf_file "# spare flop, leaf net, loads before it, worst clock transition (ps, SS), distance (um), clock gate above, latest clock arrival on the leaf (ps, SS)"
 foreach flop $spare_flops {
   lassign [$flop getLocation] fx fy
   set best {}
@@ -230,6 +253,9 @@ foreach flop $spare_flops {
       if {($ungated_only && $distance > $leaf_reach) || $distance > $leaf_max_distance} {
         continue
       }
+      if {[lindex $leaf 5] + $clock_ps_per_um * $distance > $latest} {
+        continue
+      }
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
@@ -242,13 +268,13 @@ foreach flop $spare_flops {
   if {$best eq ""} {
     error "SPARE: no leaf net left for [$flop getName]"
   }
-  lassign $best net count slew loads gate
+  lassign $best net count slew loads gate arrival
   dict set used [$net getName] [$flop getName]
   [$flop findITerm CLK] connect $net
   set gate_text [expr {$gate eq "" ? "-" : $gate}]
-  puts $leaf_file [format "%s %s %d %.1f %.1f %s" [$flop getName] [$net getName] $count $slew $best_distance $gate_text]
-  puts [format "SPARE: %s on %s (%d loads, %.1f ps, gate %s), %.1f um away" [$flop getName] [$net getName] \
-    $count $slew $gate_text $best_distance]
+  puts $leaf_file [format "%s %s %d %.1f %.1f %s %.1f" [$flop getName] [$net getName] $count $slew $best_distance $gate_text $arrival]
+  puts [format "SPARE: %s on %s (%d loads, %.1f ps, gate %s, latest arrival %.1f ps), %.1f um away" [$flop getName] \
+    [$net getName] $count $slew $gate_text $arrival $best_distance]
 }
 close $leaf_file
 
@@ -266,10 +292,22 @@ foreach net $tie_nets {
 # keeps its wires.
 set routed [concat $tie_nets [lmap name [dict keys $used] {$block findNet $name}]]
 spare_route $routed $start_nets
+set spare_latest 0.0
 foreach name [dict keys $used] {
   set pin [get_pins [dict get $used $name]/CLK]
-  puts [format "SPARE: %s/CLK at %.1f ps on %s" [dict get $used $name] [get_property $pin slew_max] $name]
+  set time [get_property $pin arrival_max_rise]
+  set spare_latest [expr {max($spare_latest, $time)}]
+  puts [format "SPARE: %s/CLK at %.1f ps, clock at %.1f ps, on %s" [dict get $used $name] [get_property $pin slew_max] $time $name]
 }
+set latest_after 0.0
+foreach pin [all_registers -clock_pins] {
+  set time [get_property $pin arrival_max_rise]
+  if {[string is double -strict $time] && $time > $latest_after} {
+    set latest_after $time
+  }
+}
+puts [format "SPARE: latest clock arrival at a spare flop %.1f ps; at any register %.1f ps, %.1f ps before the edit" \
+  $spare_latest $latest_after $latest]
 report_worst_slack -max
 report_worst_slack -min
 

@@ -23,6 +23,11 @@ SPARE_LEAF_MAX_DISTANCE = $(if $(filter acc_slice,$(LEVEL)),40,45)
 # 5.7, hold 4.8; top: setup 13.3, hold 10.1).
 SPARE_LEAF_MIN_HOLD = $(if $(filter acc_slice,$(LEVEL)),8,12)
 SPARE_LEAF_MIN_SETUP = $(if $(filter acc_slice,$(LEVEL)),10,15)
+# The wire from a leaf to its spare flop delays the flop's clock by about
+# this much a micrometre at SS (an estimate: trials hung flops 20 to 30 um
+# from their leaves and found them 10 to 15 ps later), and the flop must
+# not be clocked after the level's latest register.
+SPARE_CLOCK_PS_PER_UM := 0.3
 SPARE_LEFS = $(foreach vt,R SL L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: spare spare-plan spare-layout spare-views spare-handoff spare-checks
@@ -45,7 +50,7 @@ define spare_layout_rules
 $(1)/stamps/layout.hash: $(1)/plan.tcl FORCE
 	@mkdir -p $$(@D)
 	@{ cat $(1)/plan.tcl flow/spare.tcl tools/eco/spare.tcl tools/extract.tcl $(4); \
-	   echo $(SPARE_LEAF_MAX_LOADS) $(SPARE_LEAF_MAX_SLEW) $(SPARE_LEAF_REACH) $(SPARE_LEAF_MAX_DISTANCE) $(SPARE_LEAF_MIN_HOLD) $(SPARE_LEAF_MIN_SETUP); } | sha256sum > $$@.new
+	   echo $(SPARE_LEAF_MAX_LOADS) $(SPARE_LEAF_MAX_SLEW) $(SPARE_LEAF_REACH) $(SPARE_LEAF_MAX_DISTANCE) $(SPARE_LEAF_MIN_HOLD) $(SPARE_LEAF_MIN_SETUP) $(SPARE_CLOCK_PS_PER_UM); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "spare layout: inputs changed"; fi
 
 $(1)/stamps/layout.done: $(1)/stamps/layout.hash
@@ -55,7 +60,8 @@ $(1)/stamps/layout.done: $(1)/stamps/layout.hash
 	  ECO_START_ODB=$(2)/6_final.odb ECO_START_SDC=$(2)/6_final.sdc \
 	  SPARE_PLAN=$(1)/plan.tcl SPARE_LAYOUT_TCL=$(CURDIR)/tools/eco/spare.tcl \
 	  SPARE_LEAF_MAX_LOADS=$(SPARE_LEAF_MAX_LOADS) SPARE_LEAF_MAX_SLEW=$(SPARE_LEAF_MAX_SLEW) SPARE_LEAF_REACH=$(SPARE_LEAF_REACH) SPARE_LEAF_MAX_DISTANCE=$(SPARE_LEAF_MAX_DISTANCE) \
-	  SPARE_LEAF_MIN_HOLD=$(SPARE_LEAF_MIN_HOLD) SPARE_LEAF_MIN_SETUP=$(SPARE_LEAF_MIN_SETUP)
+	  SPARE_LEAF_MIN_HOLD=$(SPARE_LEAF_MIN_HOLD) SPARE_LEAF_MIN_SETUP=$(SPARE_LEAF_MIN_SETUP) \
+	  SPARE_CLOCK_PS_PER_UM=$(SPARE_CLOCK_PS_PER_UM)
 	test -f $(1)/results/asap7/$(DESIGN_NICKNAME)/base/5_route.odb
 	$(3) do-finish do-gds
 	cp $(1)/results/asap7/$(DESIGN_NICKNAME)/base/6_final.def $(1)/final.def
