@@ -621,7 +621,7 @@ Every group holds the same fifteen cells. The mix is chosen to build a few gates
 
 The flops' D, SI and SE, the inverters', buffer's, XNOR's and AO22's inputs hang on the group's ``TIELO`` (15 loads); the NAND, NOR, AOI22 and OAI22 inputs on its ``TIEHI`` (16 loads). Both stay under the fanout limit of 20 and leave four loads each for a later change. Outputs are open. Groups beside timing-critical control logic take SLVT versions of the gates and the buffer, because a threshold cannot be changed by metal: an RVT ``AO22x1`` put into the west handshake (+56.2 ps at SS) would miss by about 21 ps with the late derate, where an SLVT one passes. Flops and tie cells stay RVT in every group.
 
-Each spare flop takes its clock from a leaf net of the tree, so that sign-off and the flat timing check see no unclocked register and a later change finds the flop on a balanced clock. A leaf may take one spare flop, and only if it has at most 15 loads (the limit is 20), every load's clock transition is at or under 45 ps at SS (the project's clock-pin limit is 60 ps), the paths its registers capture have hold slack to give and those they launch setup slack (slice: 8 and 10 ps, top: 12 and 15 ps, a little over each level's worst in the edit session: 4.8 and 5.7 ps, 10.1 and 13.3 ps), and it lies within 40 um (slice) or 45 um (top) of the flop. An ungated leaf within 10 um is taken first. The first trial at the top, with no bound on the distance, hung flops up to 62 um from their leaves, took 4.3 ps of setup and reached 66 ps at a spare clock pin. The slice's ungated leaves all carry 17 to 20 loads, so every slice spare flop sits on a leaf behind a clock gate of the touched rows or the slot FIFOs; the integration notes name the gate of each.
+Each spare flop takes its clock from a leaf net of the tree, so that sign-off and the flat timing check see no unclocked register and a later change finds the flop on a balanced clock. A leaf may take one spare flop, and only if it has at most 15 loads (the limit is 20), every load's clock transition is at or under 45 ps at SS (the project's clock-pin limit is 60 ps), the paths its registers capture have hold slack to give and those they launch setup slack (slice: 8 and 10 ps, top: 12 and 15 ps, a little over each level's worst in the edit session: 4.8 and 5.7 ps, 10.1 and 13.3 ps), it lies within 40 um (slice) or 45 um (top) of the flop, and its latest clock arrival, plus 0.3 ps for each micrometre to the flop, stays under the level's latest register arrival, so that no spare flop sets the insertion delay or the skew. An ungated leaf within 10 um is taken first. The first trial at the top, with no bound on the distance, hung flops up to 62 um from their leaves, took 4.3 ps of setup and reached 66 ps at a spare clock pin. Without the arrival bound, a slice flop 21 um from its leaf made the whole leaf 7 ps later and raised the insertion through the hierarchy by 9.5 ps. The slice's ungated leaves all carry 17 to 20 loads, so every slice spare flop sits on a leaf behind a clock gate of the touched rows or the slot FIFOs; the integration notes name the gate of each.
 
 Grid and counts
 ~~~~~~~~~~~~~~~
