@@ -1,7 +1,7 @@
 Sumbe-ACC design review
 =======================
 
-The plan was broken against concrete cases worked through it step by step: area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's hazards. Each row is a fault shown by such a case, with its fix or the reason for none, and the testbench run (``+test=NAME``) or layout run that covers it. DR-1 to DR-11 come from the first review of the plan, DR-12 to DR-16 from a second review, and DR-17 to DR-21 from recomputing the budgets while the plan and the interface were written. DR-22 to DR-24 are faults found while the design was built. DR-25 to DR-30 come from a review of the release 1.1 ECO, whose reviewer got the requirements, the interface and the ECO's plan and worked the new label rule through them. DR-31 to DR-36 come from a review of the release 1.2 ECO, whose reviewer got the requirements, the plan, the interface and the ECO's plan, patch and stage script, and worked the gated clocks through them on the stage's first built layout. The plan and the interface carry the fixes below.
+The plan was broken against concrete cases worked through it step by step: area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's hazards. Each row is a fault shown by such a case, with its fix or the reason for none, and the testbench run (``+test=NAME``) or layout run that covers it. DR-1 to DR-11 come from the first review of the plan, DR-12 to DR-16 from a second review, and DR-17 to DR-21 from recomputing the budgets while the plan and the interface were written. DR-22 to DR-24 are faults found while the design was built. DR-25 to DR-30 come from a review of the release 1.1 ECO, whose reviewer got the requirements, the interface and the ECO's plan and worked the new label rule through them. DR-31 to DR-36 come from a review of the release 1.2 ECO, whose reviewer got the requirements, the plan, the interface and the ECO's plan, patch and stage script, and worked the gated clocks through them on the stage's first built layout. DR-37 to DR-40 come from a review of the release 1.4 plan, which worked the spare-cell groups through the requirements, the plan, the integration notes, the release 1.3 record and configuration, and sign-off's notes on frozen, equivalence and ECOs. The plan and the interface carry the fixes below.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,23 @@ The plan was broken against concrete cases worked through it step by step: area 
      - low
      - The stage escapes the names as the database spells them.
      - Sign-off ``parasitics`` of ``acc_slice_gated``, and the flat check's count of nets without parasitics (95, as in release 1.1).
+   * - DR-37
+     - A spare flop whose clock pin is tied low is an unclocked register: 16 to 24 such pins in the slice and 50 to 70 at the top, in both modes at every corner. Sign-off's constrained check reports each, and the project's flat timing check stops at the first with "has no clock arrival".
+     - high
+     - Each spare flop takes its clock from a leaf net of the tree, at most one flop a leaf, and only from a leaf with at most 15 loads, a transition of at most 45 ps, at least 8 ps (slice) or 12 ps (top) of hold and 10 or 15 ps of setup to give, within 40 or 45 um, and whose latest arrival plus 0.3 ps a micron stays under the level's latest register arrival (plan, Release 1.4 ECO). D, SI and SE stay tied low. The spare configurations' ``frozen`` tables except ``spare_*`` alone, with the reason that each spare flop adds one sink to one leaf and moves no tree cell.
+     - Sign-off's timing, constraint and ``frozen`` checks of ``acc_slice_spare`` and ``sumbe_acc_spare``, and the flat timing check on release 1.4 (every clock pin at or under 60 ps); power of each level against release 1.3's.
+   * - DR-38
+     - The floorplan and scan check counted every ``SDFH*`` instance as a scan flop that must sit on exactly one chain, so spare flops kept off the chains failed it: 32 in the slice and 62 at the top.
+     - high
+     - The check expects every ``spare_*`` flop on no chain and every other scan flop on exactly one, and prints both counts. The spare check also lists spare flops found on a chain.
+     - The floorplan and scan check on both spare levels, and its two planted cases: ``tests/cases/scan_spare_on_chain.sh`` (a spare flop put on a chain) and ``tests/cases/scan_flop_off_chain.sh`` (a functional flop taken off its chain), each seen to fail on both levels.
+   * - DR-39
+     - The router's edit session moves neighbouring wires and clock trunks: release 1.2 added 27 cells and sign-off counted 175 nets rerouted. With 240 to 465 spares over a whole level, wiring would move everywhere, and release 1.2's slice hold moved by 5.2 ps through clock loads alone.
+     - medium
+     - The stage routes only the new nets and the leaves that took a flop: every other net is held as special wiring with its own wire detached, every placed cell is locked, and groups avoid pins that held wires shut in (the slice's trials 1 to 8 in the runs/ record of release 1.4).
+     - Sign-off ``frozen`` and ``goals`` of both spare configurations (``nets_rerouted`` at most 64 in the slice and 124 at the top, ``cells_moved`` 0).
+   * - DR-40
+     - An RVT spare cannot serve a later fix on a tight control path: an RVT ``AO22x1`` put as a mux into the west handshake (+56.2 ps at SS) takes 77.7 ps with the late derate and misses by about 21 ps, where an SLVT one passes by 5.5 ps. A threshold cannot be changed in metal.
+     - medium
+     - Groups beside timing-critical control logic hold SLVT gates and buffer: in the slice the four macro channels beside the bank enables, at the top the west handshake, the sort-to-merge handshake, the configuration and the drain scheduler. Flops and tie cells stay RVT.
+     - The SLVT share check on release 1.4's levels, and the spare check's count of complete groups by threshold (slice RVT 12, SLVT 4; top RVT 27, SLVT 4).
