@@ -123,3 +123,28 @@ $(HANDOFF_NAME)_$(1)_$(2).sdc: $(HANDOFF_NAME)_$(2).spef $(LEVEL_BUILD)/final.de
 	  > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# DIGESTS
+# runs/handoff_digests.tsv holds every hand-off file's digest from a clean
+# sign-off build (a GDS with its header dates zeroed), so that a later build
+# shows whether each release's files came out unchanged. handoff-compare
+# first sees the comparison fail on a table with one digest changed
+# (tests/cases/handoff_digest_changed.sh), then compares the build.
+HANDOFF_DIGESTS := runs/handoff_digests.tsv
+HANDOFF_DIGEST_FAULT := build/checks/faults/handoff_digests.tsv
+.PHONY: handoff-digests handoff-compare
+handoff-digests:
+	python3 scripts/handoff_digests.py --handoff $(HANDOFF) --write $(HANDOFF_DIGESTS) \
+	  --source "the hand-off of commit $$(git describe --always --dirty --abbrev=7)"
+
+handoff-compare:
+	@mkdir -p $(dir $(HANDOFF_DIGEST_FAULT))
+	@sh tests/cases/handoff_digest_changed.sh $(HANDOFF_DIGESTS) $(HANDOFF_DIGEST_FAULT)
+	@if python3 scripts/handoff_digests.py --handoff $(HANDOFF) --compare $(HANDOFF_DIGEST_FAULT) > $(HANDOFF_DIGEST_FAULT).log 2>&1; then \
+	  echo "FAIL fault handoff_digest_changed: the comparison passed"; exit 1; \
+	elif grep -q '^CHECK FAIL' $(HANDOFF_DIGEST_FAULT).log && grep -q '^FAIL .*differ' $(HANDOFF_DIGEST_FAULT).log; then \
+	  echo "PASS fault handoff_digest_changed: $$(grep -m1 '^FAIL .*differ' $(HANDOFF_DIGEST_FAULT).log)"; \
+	else \
+	  cat $(HANDOFF_DIGEST_FAULT).log; echo "FAIL fault handoff_digest_changed: no 'FAIL ... differ' line"; exit 1; \
+	fi
+	python3 scripts/handoff_digests.py --handoff $(HANDOFF) --compare $(HANDOFF_DIGESTS)
