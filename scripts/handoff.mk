@@ -126,10 +126,11 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # DIGESTS
 # runs/handoff_digests.tsv holds every hand-off file's digest from a clean
-# sign-off build (a GDS with its header dates zeroed), so that a later build
-# shows whether each release's files came out unchanged. handoff-compare
-# first sees the comparison fail on a table with one digest changed
-# (tests/cases/handoff_digest_changed.sh), then compares the build.
+# sign-off build (a GDS with its header dates zeroed, a SPEF without its
+# date line), so that a later build shows whether each release's files
+# came out unchanged. handoff-compare first sees the comparison fail on a
+# table with one digest changed (tests/cases/handoff_digest_changed.sh),
+# then compares the build.
 HANDOFF_DIGESTS := runs/handoff_digests.tsv
 HANDOFF_DIGEST_FAULT := build/checks/faults/handoff_digests.tsv
 .PHONY: handoff-digests handoff-compare
