@@ -45,40 +45,61 @@ The first top trial, with the bounds of slice trial 8 but none on the distance f
 The stages as they stand
 ------------------------
 
-In the clean build of c0d9196 (the make signoff run below), whose routed DEFs of both spare levels are byte for byte those of the development build:
+The stages of 0077113 (the leaf's arrival bound added), as the clean build of 968e525 ran them in the release 1.4 sign-off run below (``5_spare.log`` of each stage):
 
-- Slice: 265 fill cells removed, 16 groups, 240 cells, 32 flops. Of the slice's clock leaves, 82 may take a flop and none of them is ungated (156 carry more than 15 loads, 3 lack the slack). The route held 25,877 nets (644,175 shapes) and closed with no violation. Edit-session timing: setup +5.66 to +5.53 ps, hold +4.76 to +4.17 ps. The spare slice's LEF equals release 1.2's.
-- Top: 462 fill cells removed, 31 groups, 465 cells, 62 flops; 581 leaves may take a flop, 185 of them ungated, and 38 of the 62 flops took an ungated one. The route held 69,220 nets (1,276,802 shapes) and closed with no violation. Edit-session timing: setup +13.31 to +12.69 ps, hold +10.12 to +10.12 ps. Spare clock pins reach 44.8 ps at most, and no flop lies farther than 34.4 um from its leaf.
+- Slice: 265 fill cells removed, 16 groups, 240 cells, 32 flops. Of the slice's clock leaves, 82 may take a flop and none of them is ungated (156 carry more than 15 loads, 3 lack the slack). Every spare flop lies within 37.5 um of its leaf, on a leaf of 5 to 15 loads and at most 39.2 ps. The route held 25,877 nets (644,177 shapes) and closed with no violation. Edit-session timing: setup +5.66 to +5.51 ps, hold +4.76 to +4.75 ps; the latest clock arrival at any register moved from 228.5 to 228.6 ps. The spare slice's LEF equals release 1.2's.
+- Top: 462 fill cells removed, 31 groups, 465 cells, 62 flops; 581 leaves may take a flop, 185 of them ungated, and 38 of the 62 flops took an ungated one. Every spare flop lies within 34.4 um of its leaf, on a leaf of at most 15 loads and 33.6 ps. The route held 69,220 nets (1,276,808 shapes); global routing of the edits left one edge at an overflow of 1, and detailed routing closed with no violation. Edit-session timing: setup +13.31 to +12.69 ps, hold +10.12 to +10.12 ps; the latest clock arrival at any register moved from 535.5 to 536.1 ps, and at a spare flop it is 536.0 ps.
+
+Before the arrival bound (the stages of c0d9196, whose clean build ran the spare slice's sign-off), the slice's edit session ended at +5.53 ps setup and +4.17 ps hold, and one slice flop 21 um from its leaf made the whole leaf 7 ps later.
 
 ``runs/acc_slice_spare_groups.png`` and ``runs/sumbe_acc_spare_groups.png`` show the groups of that build and each one's reach (``make LEVEL=acc_slice|sumbe_acc spare-picture ROUTED_DEF=build/LEVEL_spare/final.def``).
 
 Spare check and planted cases
 -----------------------------
 
-``scripts/check_spares.py`` on the clean build's routed DEFs::
+``scripts/check_spares.py`` on the routed DEFs of the release 1.4 sign-off run (the lines of each group, all ``15 of 15 cells``, left out)::
 
     PASS groups planned: 16
     INFO complete groups by threshold: RVT 12, SLVT 4
+    PASS spare cells outside the plan: 0 []
     PASS spare logic inputs not on their group's tie of the planned level: 0 []
     PASS spare outputs that drive a net: 0 []
     PASS spare flops whose clock is not on a leaf net of the tree: 0 []
     PASS leaf nets with more than one spare flop: 0 []
+    INFO 32 spare flops on 32 leaf nets
     PASS tie nets over 20 loads: 0 []; most loads 16 on spare_c0_high
     PASS largest distance from a placed standard cell to a complete group: 29.6 um (g_bank[3].u_bank.g_macro.u_sram_84), target 30 um
 
     PASS groups planned: 31
     INFO complete groups by threshold: RVT 27, SLVT 4
+    PASS spare cells outside the plan: 0 []
+    PASS spare logic inputs not on their group's tie of the planned level: 0 []
+    PASS spare outputs that drive a net: 0 []
+    PASS spare flops whose clock is not on a leaf net of the tree: 0 []
+    PASS leaf nets with more than one spare flop: 0 []
+    INFO 62 spare flops on 62 leaf nets
     PASS tie nets over 20 loads: 0 []; most loads 16 on spare_a00_high
     PASS largest distance from a placed standard cell to a complete group: 39.0 um (input49), target 40 um
 
-The four planted cases, on the slice's routed DEF (development build)::
+The four planted cases, in the same run, on the slice's and then the top's routed DEF::
 
     PASS fault spare_missing_cell: FAIL group c0 (SLVT): 14 of 15 cells; missing ['spare_c0_inv0']
     PASS fault spare_open_input: FAIL spare logic inputs not on their group's tie of the planned level: 1 ['spare_c0_nand0/A (open, not on spare_c0_tiehi)']
     PASS fault scan_spare_on_chain: FAIL spare flops on a chain: 1 {spare_c0_ff0 (1)}
     PASS fault scan_flop_off_chain: FAIL scan flops not in exactly one chain: 991 ...
 
-Sign-off of the slice on the development build
-----------------------------------------------
+    PASS fault spare_missing_cell: FAIL group a00 (RVT): 14 of 15 cells; missing ['spare_a00_inv0']
+    PASS fault spare_open_input: FAIL spare logic inputs not on their group's tie of the planned level: 1 ['spare_a00_nand0/A (open, not on spare_a00_tiehi)']
+    PASS fault scan_spare_on_chain: FAIL spare flops on a chain: 1 {spare_a00_ff0 (1)}
+    PASS fault scan_flop_off_chain: FAIL scan flops not in exactly one chain: 766 ...
 
-``signoff run signoff/acc_slice_spare.toml`` (without ``--record``) on the development build, whose routed DEF the clean build reproduced byte for byte: 29 checks passed, and ``record`` failed only because ``runs/signoff.csv`` had no row for the configuration yet. ``frozen`` passed 8 of 8 with ``logic`` kept; cells added 240, removed 0, resized 0, moved 0; nets rerouted 64 (the 32 leaves and the 32 new tie nets); registers 3,961. Setup +9.148 ps at SS and hold +4.054 ps at FF; power 18.702 mW; drop 0.326%.
+The floorplan and scan check on each spare level counts the spare flops apart and finds them on no chain::
+
+    PASS scan flops: 3961 and 32 spare, plain flops: 0
+    PASS scan flops not in exactly one chain: 0
+    PASS spare flops on a chain: 0
+
+    PASS scan flops: 6128 and 62 spare, plain flops: 0
+    PASS scan flops not in exactly one chain: 0
+    PASS spare flops on a chain: 0
+
