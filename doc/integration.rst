@@ -65,7 +65,7 @@ Every group holds the same fifteen cells, named ``spare_GROUP_ROLE``:
      - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
      - drive ``spare_GROUP_low`` (15 loads) and ``spare_GROUP_high`` (16 loads)
 
-The groups, by the middle of their cells in um (the plan's table ``build/LEVEL_spare/groups.tsv`` of the clean build of c0d9196; a group spans 2 to 5 um by 2 to 3 um):
+The groups, by the middle of their cells in um (the plan's table ``build/LEVEL_spare/groups.tsv`` of the clean build of 968e525, the release 1.4 sign-off run; a group spans 2 to 5 um by 2 to 3 um):
 
 - Slice, SLVT beside the bank enables: ``c0`` (15.7, 22.0) in the channel of banks 0 and 1, ``c1`` (42.1, 7.6) at the south end of the channel of banks 2 and 3, ``c2`` (89.6, 29.3) in the channel of banks 4 and 5, ``c3`` (117.2, 22.0) in the channel of banks 6 and 7. RVT: ``gap`` (66.4, 22.0) between the halves, ``c2s`` (90.5, 7.3) at the south end of the channel of banks 4 and 5, ``u0`` to ``u6`` in the rows above the macros at (10.9, 61.4), (20.8, 65.6), (47.1, 63.5), (65.0, 61.4), (87.6, 62.6), (97.3, 56.8), (121.4, 60.1), and ``f0`` (18.7, 36.2), ``f1`` (61.5, 47.4), ``f2`` (107.8, 76.3).
 - Top, SLVT: ``west`` (17.0, 105.8) at the west handshake, ``merge`` (75.0, 102.7) at the sort-to-merge handshake, ``config`` (329.8, 119.1), ``sched`` (448.4, 121.6). RVT: ``join3`` (94.4, 122.4), ``join2`` (204.6, 133.5), ``join1`` (366.7, 123.7), ``east`` (490.7, 123.8) at the east output register, and the spine grid ``a00`` to ``a09`` along y = 93.7 um from x = 7.6 to 505.8 um, ``a10`` (540.1, 100.0), ``b00`` to ``b10`` along y = 133.9 um from x = 8.1 to 533.6 um, and ``b11`` (548.7, 127.0).
