@@ -169,3 +169,32 @@ Every project check passed at release 1.3's top and at the gated slice, with not
    SIGNOFF PASS sumbe_acc_scan_clock: 31 passed; not applicable: antenna, rebuilt, faults
 
 Both passed with nothing open, their ``record`` checks comparing every figure with the run above. At the release the slice's mutant figures count its design's bench alone, as in release 1.2. Releases 1.0 to 1.2's other configurations were not released again, since their databases and figures are unchanged.
+
+Release 1.4 sign-off run
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of 968e525, with an empty build folder and an empty HOME, on a machine that held no earlier build. It rebuilt release 1.0's slice and top, release 1.1's ECO of the top, release 1.2's ECO of the slice and release 1.3's edit of the top, ran the release 1.4 spare stages on the slice and the top, gathered the eight hand-offs (20 of 20 files each, checked complete), and then ran the eight sign-offs and the project's checks on every level of every release side by side, three at a time on four threads each. For its first 46 minutes two CI runs shared the machine with it. It exited 0 after 24,265 s (404 minutes).
+
+.. code-block:: text
+
+   SIGNOFF PASS acc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumbe_acc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sumbe_acc_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS acc_slice_gated: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumbe_acc_gated: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sumbe_acc_scan_clock: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS acc_slice_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumbe_acc_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  frozen       8 of 8 items passed, 438 s
+   PASS  goals        7 of 7 items passed, 0 s
+   OPEN shift slow clock transition: 61.0 ps at most, at scan_clock_buffer/A, over 46182 clock pins; 1 over 60 ps (pending: sumbe_acc,sumbe_acc_eco,sumbe_acc_gated/hier_timing/clock_transition@scan_clock_buffer/A)
+   PASS func fast skew: 41.2 ps, arrivals 284.9 (u_crossbar.g_port[3].u_fifo.g_entry[0].entry_q[16]$_DFF_P_/CLK) to 326.1 ps (u_slice1/spare_gap_ff1/CLK) (100)
+   PASS largest distance from a placed standard cell to a complete group: 39.0 um (input49), target 40 um
+   PASS largest distance from a placed standard cell to a complete group: 29.6 um (g_bank[3].u_bank.g_macro.u_sram_84), target 30 um
+   EXIT 0 after 24265 s
+
+The build took about 115 minutes to the last hand-off; the slices' three sign-offs took 26 to 28 minutes each beside the checks, and each top's about 125 to 137 minutes on four threads, most of it in the DRC deck's windows. The second round held only the two tops of releases 1.3 and 1.4, so about seven cores stood idle in it until the spare slice's release run, and then the spare top's, took them (below).
+
+The machine that had held the clean build of release 1.3's sign-off run was replaced before this run, so its files could not be compared with it byte for byte. What was compared: ``--record`` wrote rows for ``acc_slice_spare`` and ``sumbe_acc_spare`` alone and left every recorded figure of the other six configurations as it was, so releases 1.0 to 1.3 came out with the figures of their release 1.3 sign-off run; the spare levels' pictures drawn from this build equal those committed from the development build of c0d9196 (their groups did not change). ``make handoff-digests`` then wrote the digests of this run's eight hand-offs to ``runs/handoff_digests.tsv``, which ``make handoff-compare`` compares a later build with.
+
+Every project check passed at release 1.4's top and slice, with nothing held open: floorplan and scan targets with the spare flops on no chain, trunk layers, SLVT share, flat timing with skew, insertion and every clock pin's transition, scan shift through every chain, the four-state reset run, the west-to-SRAM latency, the spare check and the four planted cases at each level. Release 1.3's levels passed as in its own run, and the three earlier tops failed only the clock transition item on ``scan_clock_buffer/A``, which ``tb/pending`` holds for them, so their checks ended open and the make passed.

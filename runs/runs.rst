@@ -504,8 +504,30 @@ Each layout and sign-off run whose log we kept has one row below, the slice firs
      - 0
      - 7,940.0 in cells
      - 66,605
+   * - slice spare stage
+     - release 1.4 sign-off
+     - clean clone of 968e525, spare stage on release 1.2's gated slice
+     - SIGNOFF PASS, 29 checks; release PASS, 30 checks
+     - +9.1 / none
+     - +4.2
+     - not measured
+     - 0 in the edit's route
+     - 0
+     - 3,765.3 in cells
+     - 25,435
+   * - top spare stage
+     - release 1.4 sign-off
+     - clean clone of 968e525, spare stage on release 1.3's top over the spare slice
+     - SIGNOFF PASS, 30 checks
+     - +29.9 / none
+     - +10.0
+     - not measured
+     - 1 (one edge) in the edit's route
+     - 0
+     - 8,001.0 in cells
+     - 67,070
 
-The current databases are those of the release 1.3 sign-off run (421d022), which rebuilt slice run 11, top run 18, release 1.1's ECO of the top and release 1.2's ECO of the slice from a clean checkout, identical to the release 1.2 sign-off run of 8439202, and ran release 1.3's edit on the top. The ECO rows give the flow's setup slack after the ECO's repair, on extracted wires, in place of WNS, and the hold slack of the same report. Trials 2 and 5 are in the ECO's record. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
+The current databases are those of the release 1.4 sign-off run (a clean clone of 968e525), which rebuilt slice run 11, top run 18, release 1.1's ECO of the top, release 1.2's ECO of the slice and release 1.3's edit of the top from an empty build folder, with the sign-off figures of the release 1.3 sign-off run, and ran release 1.4's spare stages on the slice and the top. The ECO rows give the flow's setup slack after the ECO's repair, on extracted wires, in place of WNS, and the hold slack of the same report. Trials 2 and 5 are in the ECO's record. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
 
 Records of the runs that decided something:
 
@@ -526,3 +548,4 @@ Records of the runs that decided something:
 - Release 1.2 ECO (``eco_release_1_2.rst``), the stage on release 1.0's routed slice, its eight trials and the release 1.2 sign-off figures.
 - Slice hold in release 1.2 (``slice_hold_release_1_2.rst``), which traced the gated slice's lower hold margin to the loads that its ECO moved on shared tree nets.
 - Release 1.3 ECO (``scan_clock_release_1_3.rst``), the edit on release 1.1's routed top that sized down the scan clock's first buffer, its two trials and the figures before and after.
+- Release 1.4 spare groups (``spare_release_1_4.rst``), the spare stages on release 1.2's slice and release 1.3's top, their trials and the figures before and after.

@@ -27,6 +27,20 @@ acc_slice_gated,setup_slack_ns,0.0092
 acc_slice_gated,synth_cells,17488
 acc_slice_gated,timed_endpoints,17788
 acc_slice_gated,wire_length_um,227391
+acc_slice_spare,bench_drain_cycles,1864
+acc_slice_spare,bench_sustained_rate,7.813
+acc_slice_spare,cell_area_um2,3765.34
+acc_slice_spare,core_area_um2,9630.5
+acc_slice_spare,die_area_um2,10527.7
+acc_slice_spare,excepted_endpoints,0
+acc_slice_spare,exceptions,4
+acc_slice_spare,hold_slack_ns,0.004239
+acc_slice_spare,period_ns,1.176
+acc_slice_spare,power_mw,18.702
+acc_slice_spare,setup_slack_ns,0.009122
+acc_slice_spare,synth_cells,17488
+acc_slice_spare,timed_endpoints,17788
+acc_slice_spare,wire_length_um,227888
 sumbe_acc,bench_drain_cycles,1864
 sumbe_acc,bench_sustained_rate,7.813
 sumbe_acc,cell_area_um2,7923.89
@@ -87,3 +101,18 @@ sumbe_acc_scan_clock,setup_slack_ns,0.029928
 sumbe_acc_scan_clock,synth_cells,43980
 sumbe_acc_scan_clock,timed_endpoints,26474
 sumbe_acc_scan_clock,wire_length_um,685768
+sumbe_acc_spare,bench_drain_cycles,1864
+sumbe_acc_spare,bench_sustained_rate,7.813
+sumbe_acc_spare,cell_area_um2,8001.01
+sumbe_acc_spare,core_area_um2,32538.2
+sumbe_acc_spare,die_area_um2,129547
+sumbe_acc_spare,excepted_endpoints,1221
+sumbe_acc_spare,exceptions,9
+sumbe_acc_spare,hold_slack_ns,0.009969
+sumbe_acc_spare,max_delays_ns,12.066
+sumbe_acc_spare,period_ns,1.176
+sumbe_acc_spare,power_mw,166.973
+sumbe_acc_spare,setup_slack_ns,0.029924
+sumbe_acc_spare,synth_cells,43980
+sumbe_acc_spare,timed_endpoints,26474
+sumbe_acc_spare,wire_length_um,686586

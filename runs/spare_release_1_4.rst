@@ -54,6 +54,122 @@ Before the arrival bound (the stages of c0d9196, whose clean build ran the spare
 
 ``runs/acc_slice_spare_groups.png`` and ``runs/sumbe_acc_spare_groups.png`` show the groups of that build and each one's reach (``make LEVEL=acc_slice|sumbe_acc spare-picture ROUTED_DEF=build/LEVEL_spare/final.def``).
 
+Before and after
+----------------
+
+Every figure comes from the release 1.4 sign-off run (a clean ``make signoff SIGNOFF_FLAGS=--record`` of 968e525), which also signed off and checked release 1.3's levels, so both columns come from one build: sign-off's runs of ``acc_slice_gated``, ``sumbe_acc_scan_clock``, ``acc_slice_spare`` and ``sumbe_acc_spare``, and the project checks of each level (``gated-checks``, ``scan-clock-checks``, ``spare-checks``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Target and verdict
+   * - Slice setup slack (sign-off, worst over modes and corners)
+     - +9.200 ps
+     - +9.122 ps
+     - at least 0: met
+   * - Slice hold slack (sign-off)
+     - +4.241 ps
+     - +4.239 ps
+     - at least 0: met
+   * - Top setup slack (sign-off)
+     - +29.928 ps
+     - +29.924 ps
+     - at least 0: met
+   * - Top hold slack (sign-off)
+     - +9.966 ps
+     - +9.969 ps
+     - at least 0: met
+   * - Flat setup at SS, between registers
+     - +5.7 ps
+     - +5.6 ps
+     - within 1 ps: met
+   * - Flat hold at FF, between registers
+     - +4.8 ps
+     - +4.8 ps
+     - within 1 ps: met
+   * - Skew through the hierarchy, SS (func and shift)
+     - 71.7 ps
+     - 71.6 ps
+     - within 1 ps: met
+   * - Insertion, SS, func / shift
+     - 565.1 / 540.0 ps
+     - 565.1 / 540.0 ps
+     - within 1 ps: met
+   * - Skew through the hierarchy, FF (func and shift)
+     - 40.2 ps
+     - 41.2 ps
+     - within 1 ps: met at its edge, as printed to 0.1 ps
+   * - Insertion, FF, func / shift
+     - 325.1 / 313.6 ps
+     - 326.1 / 314.6 ps
+     - within 1 ps: met at its edge, as printed to 0.1 ps
+   * - Worst clock transition over the block's clock pins, SS
+     - 57.1 ps (46,472 pins)
+     - 57.1 ps (46,790 pins)
+     - at most 60 ps: met
+   * - Slice insertion SS / FF, alone
+     - 228.5 / 128.1 ps
+     - 228.6 / 129.0 ps
+     - (the slice's share)
+   * - Slice skew SS / FF, alone
+     - 51.5 / 25.8 ps
+     - 51.5 / 26.8 ps
+     - (the slice's share)
+   * - Slice static drop
+     - 0.3264%
+     - 0.3261%
+     - within 0.01%: met
+   * - Top static drop
+     - 0.3441%
+     - 0.3441%
+     - within 0.01%: met
+   * - Slice power, TT (clock, leakage)
+     - 18.6998 mW (0.7106, 1.0440)
+     - 18.7020 mW (0.7113, 1.0445)
+     - +2.2 uW for 32 spare flops: met (under 0.3 mW a block)
+   * - Block power, TT
+     - 166.868 mW
+     - 166.973 mW
+     - at most 260 mW: met; higher by 105.5 uW with 62 spare flops at the top and 256 in the slices
+   * - Cells added, removed, resized, moved (sign-off ``frozen``)
+     - slice 27, 3, 0, 0 (release 1.2's ECO)
+     - slice 240, 0, 0, 0; top 465, 0, 0, 0
+     - at most 240 and 465 added, 0 moved: met
+   * - Nets rerouted (sign-off ``frozen``)
+     - slice 175 (release 1.2's ECO)
+     - slice 64; top 124
+     - at most 64 and 124: met
+   * - Registers
+     - 3,961 and 6,130
+     - 3,961 and 6,130
+     - as before: met
+   * - Placed standard cells
+     - 25,195 and 66,605
+     - 25,435 and 67,070
+     - under 1% added: 0.95% and 0.70%
+   * - SLVT share
+     - 2.3% and 11.6%
+     - 2.4% and 11.6%
+     - at most 28%: met
+   * - Nets without parasitics in the flat check
+     - 95 of 276,650
+     - 2,162 of 276,968
+     - at most 1%: met; the 2,067 more are the spare outputs' nets, which have no wire
+   * - Scan chains
+     - 4 a slice (988 to 991 flops), 8 at the top (766)
+     - the same, no spare on a chain
+     - every chain shifts: met
+   * - West port to SRAM write
+     - 12 cycles
+     - 12 cycles
+     - at most 13: met
+
+The slice's power rose by 2.2 uW with its 32 spare flops: 0.78 uW of clock power and 0.47 uW of leakage, the rest in internal and switching power of the leaves that drive them. At FF the spare flop ``spare_gap_ff1``, 14.3 um from its leaf, became the slice's latest clock pin: 0.1 ps after the latest register at SS (228.6 against 228.5 ps) and 0.9 ps at FF (129.0 against 128.1 ps). The stage's bound on a leaf's arrival estimates the flop's own wire at 0.3 ps a micron and is judged at SS alone.
+
 Spare check and planted cases
 -----------------------------
 
@@ -103,3 +219,32 @@ The floorplan and scan check on each spare level counts the spare flops apart an
     PASS scan flops not in exactly one chain: 0
     PASS spare flops on a chain: 0
 
+
+Report lines
+------------
+
+Sign-off of both spare configurations in the release 1.4 sign-off run (``build/signoff-logs``):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 185 s
+   PASS  slack        36 of 36 items passed, 512 s
+   PASS  routing      6 of 6 items passed, 560 s
+   PASS  equiv        6 of 6 items passed, 562 s
+   PASS  power        3 of 3 items passed, 1102 s
+   PASS  ir           2 of 2 items passed, 1208 s
+   PASS  drc          3 of 3 items passed, 1548 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS acc_slice_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  equiv        6 of 6 items passed, 354 s
+   PASS  frozen       8 of 8 items passed, 438 s
+   PASS  slack        42 of 42 items passed, 1043 s
+   PASS  power        3 of 3 items passed, 1126 s
+   PASS  routing      6 of 6 items passed, 1651 s
+   PASS  ir           2 of 2 items passed, 2092 s
+   PASS  drc          3 of 3 items passed, 8091 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS sumbe_acc_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen figures of ``sumbe_acc_spare``: 465 cells added, 0 removed, 0 resized, 0 moved, 124 nets rerouted (the 62 leaves that took a spare flop and the 62 new tie nets), 6,130 registers; of ``acc_slice_spare``: 240, 0, 0, 0, 64 and 3,961 (``report.json`` of each run).
