@@ -198,3 +198,16 @@ The build took about 115 minutes to the last hand-off; the slices' three sign-of
 The machine that had held the clean build of release 1.3's sign-off run was replaced before this run, so its files could not be compared with it byte for byte. What was compared: ``--record`` wrote rows for ``acc_slice_spare`` and ``sumbe_acc_spare`` alone and left every recorded figure of the other six configurations as it was, so releases 1.0 to 1.3 came out with the figures of their release 1.3 sign-off run; the spare levels' pictures drawn from this build equal those committed from the development build of c0d9196 (their groups did not change). ``make handoff-digests`` then wrote the digests of this run's eight hand-offs to ``runs/handoff_digests.tsv``, which ``make handoff-compare`` compares a later build with.
 
 Every project check passed at release 1.4's top and slice, with nothing held open: floorplan and scan targets with the spare flops on no chain, trunk layers, SLVT share, flat timing with skew, insertion and every clock pin's transition, scan shift through every chain, the four-state reset run, the west-to-SRAM latency, the spare check and the four planted cases at each level. Release 1.3's levels passed as in its own run, and the three earlier tops failed only the clock transition item on ``scan_clock_buffer/A``, which ``tb/pending`` holds for them, so their checks ended open and the make passed.
+
+``signoff run --release`` then ran on ``acc_slice_spare`` and ``sumbe_acc_spare`` in the same clone on the same build, each with its own output folder (``build/signoff-release``), on four and six threads, beside the make's last two sign-offs and then after it:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acc_slice_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   exit 0 after 1877 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sumbe_acc_spare: 31 passed; not applicable: antenna, rebuilt, faults
+   exit 0 after 5690 s
+
+Both passed with nothing open, their ``record`` checks comparing every figure with the run above. Releases 1.0 to 1.3's configurations were not released again, since their figures are unchanged.

@@ -518,7 +518,7 @@ Each layout and sign-off run whose log we kept has one row below, the slice firs
    * - top spare stage
      - release 1.4 sign-off
      - clean clone of 968e525, spare stage on release 1.3's top over the spare slice
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks; release PASS, 31 checks
      - +29.9 / none
      - +10.0
      - not measured
