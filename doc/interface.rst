@@ -49,6 +49,8 @@ Field           Bits of ``west_value`` Reset value  Meaning
 =============== ====================== ============ =========================================
 ``tile_base``   31 to 0                0            label shown on ``east_base``
 ``saturate``    32                     1            1 saturates each sum to INT32, 0 wraps
+``hold_base``   33                     0            release 1.5: 1 keeps the base at tile ends
+(reserved)      127 to 34                           written as 0
 =============== ====================== ============ =========================================
 
 A configuration beat takes effect for every product beat accepted after it, and never for one accepted before it. The block may hold ``west_ready`` low for a few cycles while the products ahead of it finish. The tile base has no effect on coordinates. It labels a tile: the value in force when a tile-end beat is accepted is shown on ``east_base`` for every beat of that tile's drain, so a configuration beat that follows the tile-end beat labels the next tile.
@@ -59,10 +61,13 @@ How the base moves between configuration beats depends on the release:
 Release     Tile base after a tile-end beat is accepted
 =========== ===================================================================================================
 1.0         unchanged, so tiles with no configuration beat between them carry the same label
-1.1         the label plus one, modulo 2^32, so such tiles are labelled base, base + 1, base + 2 and so on
+1.1 to 1.4  the label plus one, modulo 2^32, so such tiles are labelled base, base + 1, base + 2 and so on
+1.5         the label plus one as in release 1.1 while ``hold_base`` is 0, unchanged as in release 1.0 while it is 1
 =========== ===================================================================================================
 
-Beats count in the order they are accepted. In release 1.1 a tile's label is therefore the ``tile_base`` of the last configuration beat accepted before its tile-end beat (0 if none since reset), plus one for each tile-end beat accepted between that configuration beat and this one. A configuration beat accepted after a tile-end beat replaces the stepped value, so the next tile carries exactly the configured label. The step wraps from 2^32 - 1 to 0. Reset sets the base to 0 in both releases, so the first tile after reset is labelled 0 unless a configuration beat comes first, and the count starts again from 0 after a reset in the middle of a sequence.
+Beats count in the order they are accepted. In release 1.1 a tile's label is therefore the ``tile_base`` of the last configuration beat accepted before its tile-end beat (0 if none since reset), plus one for each tile-end beat accepted between that configuration beat and this one. A configuration beat accepted after a tile-end beat replaces the stepped value, so the next tile carries exactly the configured label. The step wraps from 2^32 - 1 to 0. Reset sets the base to 0 in every release, so the first tile after reset is labelled 0 unless a configuration beat comes first, and the count starts again from 0 after a reset in the middle of a sequence.
+
+In release 1.5 ``hold_base`` is written by every configuration beat, together with the other fields. It acts on every tile-end beat accepted after that configuration beat and never on one accepted before it. With ``hold_base = 1`` a tile-end beat leaves the base as it is, so every tile up to the next configuration beat carries the same label. When a later configuration beat writes ``hold_base = 0``, the step resumes from the base that this beat writes. Reset clears ``hold_base`` with the other fields, so tiles step again from 0 after a reset. Releases 1.0 to 1.4 ignore bit 33. Bits 34 to 127 of a configuration beat are reserved and must be written as 0, and firmware for releases 1.1 to 1.4 must write bit 33 as 0, since release 1.5 reads it.
 
 A beat of type 2 is the tile-end marker. Its other fields are ignored. A beat of type 3 is accepted and has no effect.
 
