@@ -199,3 +199,4 @@ include scripts/eco.mk
 include scripts/gated.mk
 include scripts/scan_clock.mk
 include scripts/spare.mk
+include scripts/hold_base.mk
