@@ -8,6 +8,7 @@ DESIGN_DIR := $(CURDIR)/flow/$(LEVEL)
 include $(CONFIG)
 include tools/flow.mk
 
+.DEFAULT_GOAL := handoff
 .PHONY: handoff synth floorplan place cts route final views report picture signoff ci-flow grade FORCE
 .DELETE_ON_ERROR:
 
@@ -40,8 +41,8 @@ define stage_hash
 $(STAMPS)/$(1).hash: $(3) FORCE
 	@mkdir -p $$(@D)
 	@{ cat $(3) /dev/null; $$(call section,DESIGN); $$(call section,$(2)); \
-	   cat tools/flow.mk $(wildcard tools/*.tcl) $$$$($$(call section_scripts,$(2))) $(4) /dev/null; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	   cat tools/flow.mk $(wildcard tools/*.tcl) $$$$($$(call section_scripts,$(2))) $(4) /dev/null; } | sha256sum > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "$(1): inputs changed"; fi
 endef
 
 FORCE:
@@ -141,32 +142,156 @@ picture:
 	$(call layout_script,flow/$(LEVEL)/write_def.tcl,RESULTS_DIR=$(LAYOUT_RESULTS) STAGE=$(PICTURE_STAGE))
 	$(call picture,flow/$(LEVEL)/picture.tcl,DEF_FILE=$(LAYOUT_RESULTS)/$(PICTURE_STAGE).def PICTURE=$(LEVEL_BUILD)/$(LEVEL)_$(PICTURE_STAGE).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(SYNTH_LEFS) $(ADDITIONAL_LEFS)")
 
+# RELEASE BUILD
+# Every release is built from the same checkout in three lanes that run side
+# by side, each one job at a time on its own threads: the slice's stages
+# (SLICE_CORES), the top's stages (TOP_CORES), and the hand-offs
+# (HANDOFF_JOBS files at a time, one thread each). A task starts as soon as
+# the levels it reads are built. Each task logs to build/release-logs with
+# its start and end, and a failed task stops only the tasks that read it.
+SLICE_CORES ?= 4
+TOP_CORES ?= 8
+HANDOFF_JOBS ?= 3
+RELEASE_LOGS := build/release-logs
+
+SLICE_TASKS := layout/acc_slice layout/acc_slice_gated layout/acc_slice_spare
+TOP_TASKS := layout/sumbe_acc layout/sumbe_acc_eco layout/sumbe_acc_scan_clock layout/sumbe_acc_gated \
+  layout/sumbe_acc_spare layout/sumbe_acc_hold_base
+HANDOFF_TASKS := handoff/acc_slice handoff/acc_slice_gated handoff/acc_slice_spare handoff/sumbe_acc \
+  handoff/sumbe_acc_eco handoff/sumbe_acc_scan_clock handoff/sumbe_acc_gated handoff/sumbe_acc_spare \
+  handoff/compare handoff/sumbe_acc_hold_base
+.PHONY: release-logs $(SLICE_TASKS) $(TOP_TASKS) $(HANDOFF_TASKS)
+
+# $(1): task, $(2): command. Start, end and status go to the task's log.
+define release_task
+	@name=$$(echo $(1) | tr '/+' '__'); log=$(RELEASE_LOGS)/$$name.log; \
+	echo "start $(1) $$(date -u +%FT%TZ)"; \
+	echo "start $$(date +%s)" > $$log; \
+	{ unset MAKEFLAGS MFLAGS; $(2); } >> $$log 2>&1; status=$$?; \
+	echo "end $$(date +%s) status $$status" >> $$log; \
+	grep -E '^(SIGNOFF|CHECK|PASS|FAIL) ' $$log | sed "s|^|$(1): |" | tail -20; \
+	echo "end $(1) $$(date -u +%FT%TZ) status $$status"; \
+	exit $$status
+endef
+
+release-logs: $(GRADE)
+	@mkdir -p $(RELEASE_LOGS)
+	@rm -f $(RELEASE_LOGS)/*
+
+slice_make = $(call level_make,acc_slice,NUM_CORES=$(SLICE_CORES) $(1))
+top_make = $(call level_make,sumbe_acc,NUM_CORES=$(TOP_CORES) $(1))
+handoff_make = $(call level_make,$(1),-j $(HANDOFF_JOBS) HANDOFF_THREADS=1 $(2))
+
+layout/acc_slice: | release-logs
+	$(call release_task,$@,$(call slice_make,views))
+layout/acc_slice_gated: layout/acc_slice
+	$(call release_task,$@,$(call slice_make,gated-views))
+layout/acc_slice_spare: layout/acc_slice_gated
+	$(call release_task,$@,$(call slice_make,spare-views))
+
+layout/sumbe_acc: layout/acc_slice
+	$(call release_task,$@,$(call top_make,views))
+layout/sumbe_acc_eco: layout/sumbe_acc
+	$(call release_task,$@,$(call top_make,eco-views))
+layout/sumbe_acc_scan_clock: layout/sumbe_acc_eco layout/acc_slice_gated
+	$(call release_task,$@,$(call top_make,scan-clock-views))
+layout/sumbe_acc_gated: layout/sumbe_acc_scan_clock
+	$(call release_task,$@,$(call top_make,gated-top-views))
+layout/sumbe_acc_spare: layout/sumbe_acc_gated layout/acc_slice_spare
+	$(call release_task,$@,$(call top_make,spare-views))
+layout/sumbe_acc_hold_base: layout/sumbe_acc_spare
+	$(call release_task,$@,$(call top_make,hold-base-views))
+
+handoff/acc_slice: layout/acc_slice
+	$(call release_task,$@,$(call handoff_make,acc_slice,handoff-level))
+handoff/acc_slice_gated: handoff/acc_slice layout/acc_slice_gated
+	$(call release_task,$@,$(call handoff_make,acc_slice,gated-handoff))
+handoff/acc_slice_spare: handoff/acc_slice_gated layout/acc_slice_spare
+	$(call release_task,$@,$(call handoff_make,acc_slice,spare-handoff))
+handoff/sumbe_acc: handoff/acc_slice_spare layout/sumbe_acc
+	$(call release_task,$@,$(call handoff_make,sumbe_acc,handoff-level))
+handoff/sumbe_acc_eco: handoff/sumbe_acc layout/sumbe_acc_eco
+	$(call release_task,$@,$(call handoff_make,sumbe_acc,eco-handoff))
+handoff/sumbe_acc_scan_clock: handoff/sumbe_acc_eco layout/sumbe_acc_scan_clock
+	$(call release_task,$@,$(call handoff_make,sumbe_acc,scan-clock-handoff))
+handoff/sumbe_acc_gated: handoff/sumbe_acc_scan_clock layout/sumbe_acc_gated
+	$(call release_task,$@,$(call handoff_make,sumbe_acc,gated-top-handoff))
+handoff/sumbe_acc_spare: handoff/sumbe_acc_gated layout/sumbe_acc_spare
+	$(call release_task,$@,$(call handoff_make,sumbe_acc,spare-handoff))
+handoff/sumbe_acc_hold_base: handoff/compare layout/sumbe_acc_hold_base
+	$(call release_task,$@,$(call handoff_make,sumbe_acc,hold-base-handoff))
+
+# Releases 1.0 to 1.4 are signed off while their hand-offs equal the table's.
+handoff/compare: handoff/sumbe_acc_spare
+	$(call release_task,$@,$(MAKE) --no-print-directory handoff-compare)
+
+handoff:
+	@$(MAKE) --no-print-directory -k -j 3 $(HANDOFF_TASKS); \
+	$(MAKE) --no-print-directory release-summary RELEASE_TASKS="$(SLICE_TASKS) $(TOP_TASKS) $(HANDOFF_TASKS)"
+
 # SIGN-OFF
-# SIGNOFF_FLAGS passes options such as --record to every run: the slice, the
-# frozen top of release 1.0, its release 1.1 ECO, release 1.2's gated slice
-# and the top over it, release 1.3's top, and release 1.4's spare slice and
-# top. The runs and every level's project checks go side by side,
-# SIGNOFF_JOBS at a time on SIGNOFF_CORES threads each; a top waits for the
-# run of the slice whose report it reads. Each logs to build/signoff-logs,
-# and the target fails at the end if a run failed, or a check failed on an
-# item that the pending list does not hold.
+# make signoff builds every release as above, compares the hand-offs of
+# releases 1.0 to 1.4 with the digest table, and signs off release 1.5's
+# slice (the spare slice of release 1.4, which it keeps) and top, with the
+# project's checks of both. The slice's run takes the slice lane once its
+# level is built, and the top's run the top lane once the top is built and
+# the slice's run, whose report it reads, is done. The checks of the top
+# run in the slice lane. make signoff-all signs off every configuration
+# after the build, for a change to a stage that the releases share.
+# SIGNOFF_FLAGS passes options such as --record to the sign-off runs.
 SIGNOFF_FLAGS ?=
+SIGNOFF_TASKS := signoff/acc_slice_spare checks/acc_slice+spare-checks signoff/sumbe_acc_hold_base \
+  checks/sumbe_acc+hold-base-checks
+.PHONY: signoff signoff-all $(SIGNOFF_TASKS)
+
+signoff/acc_slice_spare: layout/acc_slice_spare
+	$(call release_task,$@,signoff run -j $(SLICE_CORES) $(SIGNOFF_FLAGS) signoff/acc_slice_spare.toml)
+checks/acc_slice+spare-checks: signoff/acc_slice_spare
+	$(call release_task,$@,$(call level_make,acc_slice,-k spare-checks))
+signoff/sumbe_acc_hold_base: layout/sumbe_acc_hold_base signoff/acc_slice_spare
+	$(call release_task,$@,signoff run -j $(TOP_CORES) $(SIGNOFF_FLAGS) signoff/sumbe_acc_hold_base.toml)
+checks/sumbe_acc+hold-base-checks: checks/acc_slice+spare-checks layout/sumbe_acc_hold_base
+	$(call release_task,$@,$(call level_make,sumbe_acc,-k hold-base-checks))
+
+signoff:
+	@$(MAKE) --no-print-directory -k -j 3 $(HANDOFF_TASKS) $(SIGNOFF_TASKS); \
+	$(MAKE) --no-print-directory release-summary RELEASE_TASKS="$(SLICE_TASKS) $(TOP_TASKS) $(HANDOFF_TASKS) $(SIGNOFF_TASKS)"
+
+# A task that never ran counts as failed.
+.PHONY: release-summary
+release-summary:
+	@failed=0; \
+	for task in $(RELEASE_TASKS); do \
+	  log=$(RELEASE_LOGS)/$$(echo $$task | tr '/+' '__').log; \
+	  set -- $$(grep '^start ' $$log 2>/dev/null) $$(grep '^end ' $$log 2>/dev/null); \
+	  if [ "$$6" = 0 ]; then echo "PASS $$task $$(( $$4 - $$2 )) s"; \
+	  else echo "FAIL $$task (status $${6:-none})"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# ALL CONFIGURATIONS
+# Every configuration and every level's checks after the whole build,
+# SIGNOFF_JOBS at a time on SIGNOFF_CORES threads each; a top waits for the
+# run of the slice whose report it reads.
 SIGNOFF_CORES ?= 4
 SIGNOFF_JOBS ?= 3
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_CONFIGS := acc_slice sumbe_acc sumbe_acc_eco acc_slice_gated sumbe_acc_gated sumbe_acc_scan_clock \
-  acc_slice_spare sumbe_acc_spare
+  acc_slice_spare sumbe_acc_spare sumbe_acc_hold_base
 SIGNOFF_CHECKS := acc_slice+checks sumbe_acc+checks sumbe_acc+eco-checks acc_slice+gated-checks \
-  sumbe_acc+gated-checks sumbe_acc+scan-clock-checks acc_slice+spare-checks sumbe_acc+spare-checks
-SIGNOFF_TASKS := $(addprefix signoff/,$(SIGNOFF_CONFIGS)) $(addprefix checks/,$(SIGNOFF_CHECKS))
-.PHONY: $(SIGNOFF_TASKS)
+  sumbe_acc+gated-checks sumbe_acc+scan-clock-checks acc_slice+spare-checks sumbe_acc+spare-checks \
+  sumbe_acc+hold-base-checks
+SIGNOFF_ALL_TASKS := $(addprefix signoff-all/,$(SIGNOFF_CONFIGS)) $(addprefix checks-all/,$(SIGNOFF_CHECKS))
+.PHONY: $(SIGNOFF_ALL_TASKS)
 
-signoff: handoff
+signoff-all:
+	@$(MAKE) --no-print-directory -k -j 3 $(HANDOFF_TASKS); \
+	$(MAKE) --no-print-directory release-summary RELEASE_TASKS="$(SLICE_TASKS) $(TOP_TASKS) $(HANDOFF_TASKS)" || exit 1
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(SIGNOFF_TASKS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(SIGNOFF_ALL_TASKS)
 	@failed=0; \
-	for task in $(SIGNOFF_TASKS); do \
+	for task in $(SIGNOFF_ALL_TASKS); do \
 	  name=$$(echo $$task | tr '/+' '__'); \
 	  status=$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo missing); \
 	  if [ "$$status" = 0 ]; then echo "PASS $$task"; else echo "FAIL $$task ($$status)"; failed=1; fi; \
@@ -182,16 +307,16 @@ define signoff_task
 	grep -E '^SIGNOFF |^CHECK |project checks' $(SIGNOFF_LOGS)/$$name.log | sed "s|^|$(1): |" | tail -20
 endef
 
-$(addprefix signoff/,$(SIGNOFF_CONFIGS)):
+$(addprefix signoff-all/,$(SIGNOFF_CONFIGS)):
 	$(call signoff_task,$@,signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(notdir $@).toml)
 
-$(addprefix checks/,$(SIGNOFF_CHECKS)):
+$(addprefix checks-all/,$(SIGNOFF_CHECKS)):
 	$(call signoff_task,$@,$(call level_make,$(word 1,$(subst +, ,$(notdir $@))),-k $(word 2,$(subst +, ,$(notdir $@)))))
 
 # A top reads the report of its slice's run.
-signoff/sumbe_acc signoff/sumbe_acc_eco: | signoff/acc_slice
-signoff/sumbe_acc_gated signoff/sumbe_acc_scan_clock: | signoff/acc_slice_gated
-signoff/sumbe_acc_spare: | signoff/acc_slice_spare
+signoff-all/sumbe_acc signoff-all/sumbe_acc_eco: | signoff-all/acc_slice
+signoff-all/sumbe_acc_gated signoff-all/sumbe_acc_scan_clock: | signoff-all/acc_slice_gated
+signoff-all/sumbe_acc_spare signoff-all/sumbe_acc_hold_base: | signoff-all/acc_slice_spare
 
 include scripts/checks.mk
 include scripts/ci.mk
@@ -200,3 +325,5 @@ include scripts/gated.mk
 include scripts/scan_clock.mk
 include scripts/spare.mk
 include scripts/hold_base.mk
+include scripts/hold_base_checks.mk
+include scripts/hold_base_bench.mk

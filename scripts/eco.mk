@@ -23,8 +23,8 @@ ECO_COPIED := rtl tb model tests
 eco-src: $(ECO_STAMPS)/src.done
 $(ECO_STAMPS)/src.hash: FORCE
 	@mkdir -p $(@D)
-	@{ cat $(ECO_PATCHES); find $(ECO_COPIED) -type f | sort | xargs cat; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco sources: inputs changed"; fi
+	@{ cat $(ECO_PATCHES); find $(ECO_COPIED) -type f | sort | xargs cat; } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "eco sources: inputs changed"; fi
 
 $(ECO_STAMPS)/src.done: $(ECO_STAMPS)/src.hash
 	rm -rf $(ECO_SRC)
@@ -71,8 +71,8 @@ ECO_HOLD_MARGIN := -0.1
 ECO_LAYOUT_INPUTS = $(ECO_CONE) flow/sumbe_acc/eco.tcl tools/eco/layout.tcl $(FROZEN_BUILD)/stamps/final.done
 $(ECO_STAMPS)/layout.hash: $(ECO_CONE) FORCE
 	@mkdir -p $(@D)
-	@{ cat $(ECO_LAYOUT_INPUTS); echo $(ECO_HOLD_MARGIN); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco layout: inputs changed"; fi
+	@{ cat $(ECO_LAYOUT_INPUTS); echo $(ECO_HOLD_MARGIN); } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "eco layout: inputs changed"; fi
 
 eco-layout: $(ECO_STAMPS)/layout.done
 $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.hash

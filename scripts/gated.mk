@@ -23,8 +23,8 @@ gated:
 gated-src: $(GATED_STAMPS)/src.done
 $(GATED_STAMPS)/src.hash: FORCE
 	@mkdir -p $(@D)
-	@{ cat $(GATED_PATCHES); find $(ECO_COPIED) -type f | sort | xargs cat; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "gated sources: inputs changed"; fi
+	@{ cat $(GATED_PATCHES); find $(ECO_COPIED) -type f | sort | xargs cat; } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "gated sources: inputs changed"; fi
 
 $(GATED_STAMPS)/src.done: $(GATED_STAMPS)/src.hash
 	rm -rf $(GATED_SRC)
@@ -68,8 +68,8 @@ GATED_LAYOUT_INPUTS = $(GATED_GATES) flow/acc_slice/eco.tcl tools/eco/layout.tcl
   $(FROZEN_SLICE)/stamps/final.done
 $(GATED_STAMPS)/layout.hash: $(GATED_GATES) FORCE
 	@mkdir -p $(@D)
-	@{ cat $(GATED_LAYOUT_INPUTS); echo $(GATED_HOLD_MARGIN); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "gated layout: inputs changed"; fi
+	@{ cat $(GATED_LAYOUT_INPUTS); echo $(GATED_HOLD_MARGIN); } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "gated layout: inputs changed"; fi
 
 gated-layout: $(GATED_STAMPS)/layout.done
 $(GATED_STAMPS)/layout.done: $(GATED_STAMPS)/layout.hash

@@ -1,24 +1,10 @@
 # HAND-OFF
-# Both levels to GDS with their views, then each level's files gathered from
-# its final database into build/handoff/LEVEL and checked complete, and the
-# same for the release 1.1 ECO of the top in build/handoff/sumbe_acc_eco and
-# release 1.2's gated slice and top, release 1.3's top and release 1.4's
-# spare slice and top beside it. Each level
+# Each level's files gathered from its final database into
+# build/handoff/LEVEL and checked complete, and the same for every later
+# release of either level in a folder of its own beside it. Each level
 # runs in a make of its own, without the settings of the level before it.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
-
-handoff:
-	$(call level_make,acc_slice,views)
-	$(call level_make,acc_slice,handoff-level)
-	$(call level_make,sumbe_acc,views)
-	$(call level_make,sumbe_acc,handoff-level)
-	$(call level_make,sumbe_acc,eco-handoff)
-	$(call level_make,acc_slice,gated-handoff)
-	$(call level_make,sumbe_acc,gated-top-handoff)
-	$(call level_make,sumbe_acc,scan-clock-handoff)
-	$(call level_make,acc_slice,spare-handoff)
-	$(call level_make,sumbe_acc,spare-handoff)
 
 .PHONY: handoff-level handoff-check
 

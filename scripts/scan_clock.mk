@@ -32,8 +32,8 @@ SCAN_CLOCK_INPUTS = flow/sumbe_acc/scan_clock.tcl tools/eco/layout.tcl tools/ext
   $(ECO_STAMPS)/layout.done $(GATED_BUILD)/stamps/gated_views.done
 $(SCAN_CLOCK_STAMPS)/layout.hash: $(ECO_STAMPS)/layout.done $(GATED_BUILD)/stamps/gated_views.done FORCE
 	@mkdir -p $(@D)
-	@{ cat $(SCAN_CLOCK_INPUTS); echo $(SCAN_CLOCK_MASTER) $(ECO_HOLD_MARGIN); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "scan clock layout: inputs changed"; fi
+	@{ cat $(SCAN_CLOCK_INPUTS); echo $(SCAN_CLOCK_MASTER) $(ECO_HOLD_MARGIN); } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "scan clock layout: inputs changed"; fi
 
 scan-clock-layout: $(SCAN_CLOCK_STAMPS)/layout.done
 $(SCAN_CLOCK_STAMPS)/layout.done: $(SCAN_CLOCK_STAMPS)/layout.hash

@@ -50,8 +50,8 @@ define spare_layout_rules
 $(1)/stamps/layout.hash: $(1)/plan.tcl FORCE
 	@mkdir -p $$(@D)
 	@{ cat $(1)/plan.tcl flow/spare.tcl tools/eco/spare.tcl tools/extract.tcl $(4); \
-	   echo $(SPARE_LEAF_MAX_LOADS) $(SPARE_LEAF_MAX_SLEW) $(SPARE_LEAF_REACH) $(SPARE_LEAF_MAX_DISTANCE) $(SPARE_LEAF_MIN_HOLD) $(SPARE_LEAF_MIN_SETUP) $(SPARE_CLOCK_PS_PER_UM); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "spare layout: inputs changed"; fi
+	   echo $(SPARE_LEAF_MAX_LOADS) $(SPARE_LEAF_MAX_SLEW) $(SPARE_LEAF_REACH) $(SPARE_LEAF_MAX_DISTANCE) $(SPARE_LEAF_MIN_HOLD) $(SPARE_LEAF_MIN_SETUP) $(SPARE_CLOCK_PS_PER_UM); } | sha256sum > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "spare layout: inputs changed"; fi
 
 $(1)/stamps/layout.done: $(1)/stamps/layout.hash
 	rm -rf $(1)/results $(1)/objects $(1)/logs
