@@ -425,6 +425,52 @@ foreach inst [$block getInsts] {
 result [expr {[llength $plain] == 0 && [dict size $scan_flops] > [dict size $spare_flops]}] \
   "scan flops: [expr {[dict size $scan_flops] - [dict size $spare_flops]}] and [dict size $spare_flops] spare, plain flops: [llength $plain] [lrange $plain 0 4]"
 
+# USED SPARE FLOPS
+# A metal-only change that takes a spare flop joins it to a chain. Its edit
+# list names the flops it used, which must then lie on exactly one chain.
+set used_flops {}
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+  set list_file $::env(CHECK_USED_SPARES)
+  if {![file readable $list_file]} {
+    error "$list_file is missing"
+  }
+  set unparsed {}
+  set unknown {}
+  set used_cells 0
+  set number 0
+  set channel [open $list_file]
+  foreach line [split [read $channel] \n] {
+    incr number
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    set kind [lindex $fields 0]
+    set counts {used 4 cut 3 connect 3 tied 3}
+    if {![dict exists $counts $kind] || [llength $fields] != [dict get $counts $kind] || "" in $fields} {
+      lappend unparsed "line $number"
+      continue
+    }
+    if {$kind eq "used"} {
+      incr used_cells
+    }
+    if {$kind ne "used" || ![string match SDFH* [lindex $fields 2]]} {
+      continue
+    }
+    set name [lindex $fields 1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $spare_flops $name] || [[$inst getMaster] getName] ne [lindex $fields 2]} {
+      lappend unknown $name
+    } else {
+      dict set used_flops $name ""
+    }
+  }
+  close $channel
+  result [expr {[llength $unparsed] == 0 && $used_cells > 0}] \
+    "edit list $list_file: $used_cells used spares, lines that do not parse: [llength $unparsed] [lrange $unparsed 0 4]"
+  result [expr {[llength $unknown] == 0}] "used flops that are not spare flops of the listed master: [llength $unknown] [lrange $unknown 0 4]"
+}
+
 # CHAINS
 # Each chain is followed from scan_in through the SI pins to scan_out. At the
 # top the chains of the slices only pass through, from a top port to a slice
@@ -465,6 +511,9 @@ for {set chain 0} {$chain < $ports} {incr chain} {
       break
     }
     dict incr scan_flops [$inst getName]
+    if {[dict exists $used_flops [$inst getName]]} {
+      dict lappend used_flops [$inst getName] $chain
+    }
     set last $inst
     incr length
     set net [[$inst findITerm QN] getNet]
@@ -493,7 +542,9 @@ result [expr {[llength $lengths] == $chains}] "chains through scan flops: [lleng
 set unchained {}
 set chained_spares {}
 dict for {name count} $scan_flops {
-  if {[dict exists $spare_flops $name]} {
+  if {[dict exists $used_flops $name]} {
+    continue
+  } elseif {[dict exists $spare_flops $name]} {
     if {$count != 0} {
       lappend chained_spares "$name ($count)"
     }
@@ -503,6 +554,18 @@ dict for {name count} $scan_flops {
 }
 result [expr {[llength $unchained] == 0}] "scan flops not in exactly one chain: [llength $unchained] [lrange $unchained 0 4]"
 result [expr {[llength $chained_spares] == 0}] "spare flops on a chain: [llength $chained_spares] [lrange $chained_spares 0 4]"
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+  set misplaced {}
+  dict for {name chains_on} $used_flops {
+    if {[llength $chains_on] == 1} {
+      puts "INFO used spare flop $name on chain [lindex $chains_on 0]"
+    } else {
+      lappend misplaced "$name ([llength $chains_on])"
+    }
+  }
+  result [expr {[llength $misplaced] == 0}] \
+    "used spare flops not in exactly one chain: [llength $misplaced] of [dict size $used_flops] [lrange $misplaced 0 4]"
+}
 if {[llength $lengths]} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]

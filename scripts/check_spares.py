@@ -67,12 +67,37 @@ def cell_of(master):
     return master.split("_ASAP7_")[0]
 
 
+EDIT_FIELDS = {"used": 4, "cut": 3, "connect": 3, "tied": 3}
+
+
+def read_edits(path):
+    """The edit list's lines as (line number, kind, fields); lines that do not
+    parse are returned apart as (line number, text)."""
+    edits = []
+    unparsed = []
+    with open(path) as edit_file:
+        for number, line in enumerate(edit_file, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            kind = fields[0]
+            if EDIT_FIELDS.get(kind) != len(fields) or not all(fields) or \
+                    (kind != "used" and "/" not in fields[1]):
+                unparsed.append((number, line))
+            else:
+                edits.append((number, kind, fields[1:]))
+    return edits, unparsed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--groups", required=True, help="the spare plan's table (groups.tsv)")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target", type=float, required=True, help="largest distance in um")
+    parser.add_argument("--used", help="edit list of a metal-only change, whose used spares may leave their "
+                        "ties and drive logic; a group counts for the distance only while every kind in it is unused")
     args = parser.parse_args()
 
     sizes = spare_plan.read_lef_sizes(args.lef)
@@ -98,6 +123,36 @@ def main():
         for inst, pin in pins:
             pin_net[(inst, pin)] = net
 
+    # EDIT LIST
+    used = {}
+    if args.used:
+        edits, unparsed = read_edits(args.used)
+        result(not unparsed, f"edit list lines that do not parse: {len(unparsed)} {unparsed[:3]}")
+        for number, kind, fields in edits:
+            if kind == "used":
+                name, master, group = fields
+                used[name] = (number, master, group)
+        wrong = []
+        for name, (number, master, group) in sorted(used.items()):
+            if name not in masters:
+                wrong.append(f"line {number}: {name} does not exist")
+            elif masters[name] != master:
+                wrong.append(f"line {number}: {name} is {masters[name]}, not {master}")
+            elif not name.startswith(f"spare_{group}_") or group not in dict(groups):
+                wrong.append(f"line {number}: {name} is not a spare of group {group}")
+        result(bool(used) and not wrong,
+               f"used spares in {args.used}: {len(used)}, not as listed: {len(wrong)} {wrong[:3]}")
+        # Spare pins as the list reports them
+        disagree = []
+        for number, kind, fields in edits:
+            if kind == "used" or not fields[0].startswith("spare_"):
+                continue
+            inst, pin = fields[0].rsplit("/", 1)
+            on_net = pin_net.get((inst, pin)) == fields[1]
+            if on_net != (kind != "cut"):
+                disagree.append(f"line {number}: {kind} {fields[0]} {fields[1]}")
+        result(not disagree, f"edit list lines on spare pins that disagree with the DEF: {len(disagree)} {disagree[:3]}")
+
     def driver(net):
         for inst, pin in nets.get(net, ()):
             master = masters.get(inst, "")
@@ -111,9 +166,11 @@ def main():
     planned = set()
     complete = {}
     by_vt = {}
+    kinds = {}
     for group, vt in groups:
         missing = []
         wrong = []
+        taken = []
         for role, cell, low, high in spare_plan.GROUP_MIX:
             name = f"spare_{group}_{role}"
             planned.add(name)
@@ -122,11 +179,23 @@ def main():
                 missing.append(name)
             elif masters[name] != want:
                 wrong.append(f"{name} is {masters[name]}, not {want}")
+            count = kinds.setdefault(cell, [0, 0])
+            if name in used:
+                taken.append(name)
+                count[1] += 1
+            elif name in masters:
+                count[0] += 1
         good = not missing and not wrong
         result(good, f"group {group} ({vt}): {len(spare_plan.GROUP_MIX) - len(missing)} of "
-               f"{len(spare_plan.GROUP_MIX)} cells" + (f"; missing {missing[:3]}" if missing else "")
-               + (f"; {wrong[:3]}" if wrong else ""))
-        if good:
+               f"{len(spare_plan.GROUP_MIX)} cells" + (f", {len(taken)} used" if taken else "")
+               + (f"; missing {missing[:3]}" if missing else "") + (f"; {wrong[:3]}" if wrong else ""))
+        # A group whose last spare of a kind is used no longer counts for the
+        # distance, though its middle stays where the plan put it.
+        unused_kinds = {cell for role, cell, *_ in spare_plan.GROUP_MIX if f"spare_{group}_{role}" not in used}
+        full = unused_kinds == {cell for _, cell, *_ in spare_plan.GROUP_MIX}
+        if good and not full:
+            print(f"INFO group {group} lacks an unused {', '.join(sorted({c for _, c, *_ in spare_plan.GROUP_MIX} - unused_kinds))}")
+        if good and full:
             by_vt[vt] = by_vt.get(vt, 0) + 1
             cells = [f"spare_{group}_{role}" for role, *_ in spare_plan.GROUP_MIX]
             x0 = min(places[c][0] for c in cells)
@@ -137,14 +206,22 @@ def main():
     print("INFO complete groups by threshold: " + ", ".join(f"{vt} {count}" for vt, count in sorted(by_vt.items())))
     stray = sorted(name for name in masters if name.startswith("spare_") and name not in planned)
     result(not stray, f"spare cells outside the plan: {len(stray)} {stray[:3]}")
+    print("INFO spares by kind: " + ", ".join(
+        f"{cell} {unused_count} unused {used_count} used" for cell, (unused_count, used_count) in kinds.items()))
 
     # TIES AND OPEN OUTPUTS
     untied = []
     driven = []
+    idle = []
     for group, vt in groups:
         for role, cell, low, high in spare_plan.GROUP_MIX:
             name = f"spare_{group}_{role}"
             if name not in masters:
+                continue
+            if name in used:
+                outputs = [pin_net.get((name, pin)) for pin in OUTPUTS.get(cell, ["Y"])]
+                if not any(net and len(nets[net]) > 1 for net in outputs):
+                    idle.append(name)
                 continue
             for level, pins, tie in (("low", low, f"spare_{group}_tielo"), ("high", high, f"spare_{group}_tiehi")):
                 for pin in pins:
@@ -159,6 +236,8 @@ def main():
                     driven.append(f"{name}/{pin} drives {net}")
     result(not untied, f"spare logic inputs not on their group's tie of the planned level: {len(untied)} {untied[:3]}")
     result(not driven, f"spare outputs that drive a net: {len(driven)} {driven[:3]}")
+    if args.used:
+        result(not idle, f"used spares whose output drives nothing: {len(idle)} {idle[:3]}")
 
     # SPARE FLOPS ON LEAVES
     leaves = {}
@@ -198,7 +277,8 @@ def main():
     worst = (0.0, None)
     if complete:
         for name, master, x, y, _ in components:
-            if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")) or name.startswith("spare_"):
+            if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")) or \
+                    (name.startswith("spare_") and name not in used):
                 continue
             width, height = sizes[master]
             cx, cy = x + width * units / 2, y + height * units / 2
@@ -207,7 +287,8 @@ def main():
                 worst = (distance, name)
     result(bool(complete) and worst[1] is not None and worst[0] <= args.target,
            f"largest distance from a placed standard cell to a complete group: {worst[0]:.1f} um "
-           f"({worst[1]}), target {args.target:.0f} um")
+           f"({worst[1]}), target {args.target:.0f} um"
+           + (f", {len(complete)} of {len(groups)} groups with every kind unused" if args.used else ""))
 
     print("CHECK FAIL" if failed else "CHECK PASS")
     return 1 if failed else 0

@@ -1,24 +1,28 @@
 #!/bin/sh
-# A spare flop is put on a chain in the routed DEF: on the first chain that
-# starts on a flop, the net into that flop's SI (after the port's buffers)
-# drives the spare's SI in its place, the spare's SI leaves its tie net, and
-# the spare's QN drives that flop's SI on a new net.
+# An unused spare flop is put on a chain in the routed DEF: on the first
+# chain that starts on a flop, the net into that flop's SI (after the port's
+# buffers) drives the spare's SI in its place, the spare's SI leaves its tie
+# net, and the spare's QN drives that flop's SI on a new net. A spare flop is
+# unused while its SI is on its group's low tie net, which leaves out any
+# that a metal-only change has joined to a chain.
 set -e
 python3 - "$1" "$2.part" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 nets = text.index("\nNETS ")
-spare = re.search(r" (spare_\S+_ff0) ", text)
-if not spare:
-    sys.exit("no spare flop")
-spare = spare.group(1)
-tie = text.find(f" ( {spare} SI )", nets)
-if tie < 0:
-    sys.exit("the spare's SI is on no net")
-text = text[:tie] + text[tie + len(f" ( {spare} SI )"):]
 def net_with(pin):
     match = re.search(r"\n    - \S+ [^;]*?" + re.escape(pin) + r"[^;]*;", text[nets:])
     return (nets + match.start(), nets + match.end()) if match else None
+spare = None
+for flop in re.finditer(r"\n    - (spare_(\S+)_ff\d) SDFH", text[:nets]):
+    span = net_with(f"( {flop.group(1)} SI )")
+    if span and text.startswith(f"\n    - spare_{flop.group(2)}_low ", span[0]):
+        spare = flop.group(1)
+        break
+if not spare:
+    sys.exit("no unused spare flop")
+tie = text.find(f" ( {spare} SI )", nets)
+text = text[:tie] + text[tie + len(f" ( {spare} SI )"):]
 # the first chain whose port reaches a flop's SI through buffers alone (at
 # the top, some chains go straight into a slice)
 si = None
