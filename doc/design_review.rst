@@ -212,3 +212,18 @@ The plan was broken against concrete cases worked through it step by step: area 
      - medium
      - Groups beside timing-critical control logic hold SLVT gates and buffer: in the slice the four macro channels beside the bank enables, at the top the west handshake, the sort-to-merge handshake, the configuration and the drain scheduler. Flops and tie cells stay RVT.
      - The SLVT share check on release 1.4's levels, and the spare check's count of complete groups by threshold (slice RVT 12, SLVT 4; top RVT 27, SLVT 4).
+   * - DR-41
+     - Bit 33 of a configuration beat already carried noise: the bench filled every bit above ``saturate`` at random, so with ``hold_base`` at bit 33 half the seeds held the base, and release 1.1's label run read ``00000a00`` for its second tile (with three such beats, 7 seeds in 8 fail). Firmware for releases 1.1 to 1.4 that leaves bit 33 undefined would lose the step with no error, which metal cannot take back.
+     - high
+     - The interface names bits 34 to 127 of a configuration beat reserved, to be written as 0, and says that release 1.5 reads bit 33. The integration notes ask the firmware owners to confirm that bit 33 is written as 0 before the metal masks. Release 1.5's bench writes ``hold_base`` into bit 33 of every configuration beat and keeps the noise in bits 34 and up.
+     - Release 1.5's bench in sign-off, with the ``hold_base`` run, and ``make hold-base-bench``: the label run on eight seeds and the ``hold_base`` run on four, seen to fail on release 1.4's RTL.
+   * - DR-42
+     - The floorplan and scan check takes every ``SDFH*`` named ``spare_*`` as a spare that must be on no chain, so the spare flop that release 1.5 joins to a chain, which keeps its name because a renamed instance counts as removed and added, fails it with ``spare flops on a chain: 1``.
+     - medium
+     - The check reads the stage's list of used spares: a used spare flop must be on exactly one chain and every unused one on none. The planted case for a spare on a chain takes an unused spare, and a new one takes the used flop off its chain.
+     - The floorplan and scan check on release 1.5's top, and its planted cases ``scan_spare_on_chain``, ``scan_flop_off_chain`` and ``scan_used_spare_off_chain``, each seen to fail.
+   * - DR-43
+     - The 1 ps bound sits on the paths that the change loads. The top's worst setup path at release 1.4 (+29.924 ps, func, SS) ends at ``u_config.tile_base_q[15]/D`` through ``config_write``; the new mux select hangs an inverter, an AO22 input and a wire on that net, and the step gate goes into the same registers' enable. With no cell added or resized, a few fF move the path by more than 1 ps while the limit is still met. A new scan wire can land anywhere from 0 to +8.97 ps of hold.
+     - medium
+     - The select takes ``config_write`` from behind a spare buffer, on the write net nearest that buffer. The change's own endpoints (``tile_base_q``, the new flop's D and SI, the next chain flop's SI) are held to the limits with their margins reported; every other endpoint, skew, insertion and drop are held to 1 ps and 0.01%.
+     - Sign-off's slack of ``sumbe_acc_hold_base``, the stage's slack of every other endpoint before and after, and the flat timing check on release 1.5, with the change's endpoints listed.
