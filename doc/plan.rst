@@ -650,3 +650,45 @@ Sign-off
 ~~~~~~~~
 
 Each level has a configuration of its own (``acc_slice_spare``, ``sumbe_acc_spare``) with the level's locked limits and a frozen table on its start that keeps ports, pins, pin order, outline, placement, the clock tree and logic, with ``spare_*`` excepted and the reason given. The goals are the planned cell count (240 and 465), no start cell moved, nets rerouted at most the leaves that took a flop and the new tie nets (64 and 124), the registers as before (3,961 and 6,130), and power at most 30 and 260 mW. The slice's abstract must equal release 1.2's line for line, so the top takes the spare slice unchanged. ``scripts/check_spares.py`` checks the groups, ties, open outputs, flop clocks, tie fanout and the largest distance on each routed DEF, and the floorplan and scan check expects every spare flop on no chain.
+
+Release 1.5 ECO
+---------------
+
+Release 1.5 adds the configuration field ``hold_base`` (Sumbe-ACC interface, West beats) by a change in metal and vias alone on release 1.4's routed top, with release 1.4's spare slice under it unchanged. No cell is added, removed, resized or moved, and the fill stays, so the frozen check can prove the change metal-only.
+
+Logic
+~~~~~
+
+The RTL gets one register in ``acc_config`` and one more bit of ``config_value`` from the crossbar (``eco/hold_base.patch``). At gate level the register is a spare ``SDFHx1`` on an ungated leaf that keeps its ``spare_*`` name. It stores ``hold_base`` itself, so its QN is the complement that both the load mux and the step gate want:
+
+- D = NOR2(reset, AO22(write, bit33_n, write_n, QN)), which loads bit 33 on a configuration write, holds otherwise and clears on reset. The payload register holds bit 33 as its complement, so the mux takes it as it is.
+- The release 1.1 ECO brings the tile-end marker into the tile base's enable as reset-or-marker, on four pins, and as its complement on four more. Those pins take NAND2(reset_n, NAND2(marker, QN)) = reset | marker & ~hold_base and its inverse instead. With ``hold_base`` at 0 this is the old term.
+
+``scripts/hold_base_plan.py`` finds every net by function in release 1.4's routed netlist, not by name. The tile label's next state names the reset and the marker over the five control registers (reset synchronizer, top reset, crossbar valid and type); the saturation bit's next state names the configuration write; the pins where reset-or-marker enters are those whose cells reach only the tile base registers. It then checks the edited netlist against the patched RTL's next state on 400 random states before it writes the edits.
+
+Taps
+~~~~
+
+A new wire slows the other loads of the net it taps, and the plan's bound of 1 ps on every other endpoint counts that. Each tap is therefore the net of the right value, buffers and inverters of it included, that costs least as its wire length over the driver's strength, taken directly or through a free spare buffer (a relay) where that costs less, at a cost of 2 um for each relay. A relay's output runs at most 60 um, since a ``BUFx4`` reached 92 to 137 ps of transition over 120 to 140 um in the first trial, against the 90 ps limit. The configuration write always goes through a spare buffer, on the branch that feeds the fewest tile base bits, because the top's worst setup path ends at the tile base through that write (DR-43).
+
+Payload bit 33 is held in the crossbar at x = 88 um, 240 um west of the configuration group, and its buffer tree feeds the port queues on paths that the first trial, which wired the register's QN straight to the mux, slowed by 196 ps. It now reaches the mux through three spare buffers of the spine grid (groups a04, a05 and a06), the first 12 um from a buffer of the tree.
+
+Scan
+~~~~
+
+The flop joins the chain link whose detour through it is shortest: its SI takes the earlier flop's QN net, its QN goes to the later flop's SI, and its SE comes from the nearest ``scan_en`` buffer with room under the fanout limit. That chain grows by one flop and its parity changes, since ``SDFHx1`` inverts.
+
+Nets rerouted
+~~~~~~~~~~~~~
+
+The stage routes the cut and new nets alone, with every other net held as in release 1.4. The planned count, which sign-off's goal ``nets_rerouted`` takes, is 27:
+
+- 8 new nets of the register and its gates, and one new net for each of the 4 relays;
+- the 5 tapped nets (write, reset, reset_n, marker, bit 33), the chain link and the ``scan_en`` net;
+- the 2 nets of reset-or-marker and its complement, whose 8 entry pins move;
+- the configuration group's 2 tie nets and the low tie net of each relay's group (4), which lose the used inputs.
+
+Sign-off
+~~~~~~~~
+
+The configuration ``sumbe_acc_hold_base`` has the top's locked limits and a frozen table on release 1.4's routed top that keeps ports, pins, pin order, outline, placement, the clock tree and ``base_layers``, with no exception. The goals are 0 cells added, removed, resized and moved, at most 27 nets rerouted, 6,131 registers (release 1.4's 6,130 and the used spare flop), and at most 260 mW. Equivalence compares the routed netlist with the netlist synthesized from the patched RTL.

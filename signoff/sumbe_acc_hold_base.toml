@@ -36,7 +36,7 @@ max = 0
 # The cut and new nets that the plan counts in its section Release 1.5 ECO.
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 27
 
 # Release 1.4's 6,130 registers and the spare flop that holds hold_base.
 [[goal]]
