@@ -363,6 +363,9 @@ def main():
     # where that costs less; the relay then drives the long wire. The write
     # always goes through a spare buffer, so that its own tree, which ends
     # at every tile base bit, takes one small load.
+    def group_names(names):
+        return {name.split("_")[1] for name in names}
+
     def tree_of(seeds):
         """Every net joined to the seeds by buffers and inverters, with its
         polarity against the first seed's."""
@@ -384,49 +387,51 @@ def main():
                     stack.append((netlist.cells[name][1]["Y"], value ^ (kind == "INV")))
         return polarity
 
-    relays = [name for name, master in sorted(spares.items()) if master.startswith("BUFx")
-              and name not in taken.values() and name != taken["buffer"]]
-    relays.insert(0, taken["buffer"])
+    # Relays are spare inverters, one from a group, so that every group but
+    # the configuration group keeps at least one cell of each kind; each
+    # relay inverts, and the tap's polarity follows the relays' count.
+    relays = []
+    for name, master in sorted(spares.items()):
+        group = name.split("_")[1]
+        if master.startswith("INVx") and group not in group_names(taken.values()) \
+                and group not in group_names(relays):
+            relays.append(name)
     used_relays = set()
     polarities = {}
 
-    def tap(role, candidates, want, consumer, direct=True, key=None):
-        """(net, relays) for the role: candidates maps net to polarity. The
-        relays run from the tap towards the consumer, each within
-        RELAY_REACH of the next, since a spare buffer's long wire is slow."""
+    def hop_chain(first, consumer):
+        chain = [first]
+        while True:
+            (rx, ry), (cx, cy) = place[chain[-1]], place[consumer]
+            if abs(rx - cx) + abs(ry - cy) <= RELAY_REACH:
+                return chain
+            hops = [other for other in relays if other not in used_relays and other not in chain
+                    and abs(place[other][0] - rx) + abs(place[other][1] - ry) <= RELAY_REACH]
+            if not hops:
+                return None
+            chain.append(min(hops, key=lambda other: (abs(place[other][0] - cx) + abs(place[other][1] - cy), other)))
+
+    def tap(role, candidates, want, consumer):
+        """(net, relays) for the role: candidates maps net to polarity, and
+        the consumer must see polarity want."""
+        chains = {relay: hop_chain(relay, consumer) for relay in relays if relay not in used_relays}
         best = None
         for net, polarity in sorted(candidates.items()):
-            if (want is not None and polarity != want) or net not in netlist.driver:
+            if net not in netlist.driver or len(cones.loads.get(net, [])) + 1 > FANOUT_LIMIT:
                 continue
-            if len(cones.loads.get(net, [])) + 1 > FANOUT_LIMIT:
-                continue
-            first = key(net) if key else 0
-            if direct and stub(net, place[consumer]) <= RELAY_REACH:
-                option = (first, cost(net, place[consumer]), net, None)
+            if polarity == want and stub(net, place[consumer]) <= RELAY_REACH:
+                option = (cost(net, place[consumer]), net, [])
                 best = option if best is None or option < best else best
-            for relay in relays:
-                if relay in used_relays:
+            for relay, chain in chains.items():
+                if chain is None or polarity ^ (len(chain) % 2) != want or stub(net, place[relay]) > RELAY_REACH:
                     continue
-                (rx, ry), (cx, cy) = place[relay], place[consumer]
-                hops = 1 + int((abs(rx - cx) + abs(ry - cy)) // RELAY_REACH)
-                option = (first, cost(net, place[relay]) + RELAY_COST * hops, net, relay)
+                option = (cost(net, place[relay]) + RELAY_COST * len(chain), net, chain)
                 best = option if best is None or option < best else best
         if best is None:
             fail(f"no tap for the {role}")
-        net, relay = best[2], best[3]
+        _, net, chain = best
         polarities[role] = candidates[net]
-        chain = []
-        while relay:
-            chain.append(relay)
-            used_relays.add(relay)
-            (rx, ry), (cx, cy) = place[relay], place[consumer]
-            if abs(rx - cx) + abs(ry - cy) <= RELAY_REACH:
-                break
-            hops = [other for other in relays if other not in used_relays
-                    and abs(place[other][0] - rx) + abs(place[other][1] - ry) <= RELAY_REACH]
-            if not hops:
-                fail(f"no spare buffer within {RELAY_REACH} um of {relay} towards {consumer}")
-            relay = min(hops, key=lambda other: (abs(place[other][0] - cx) + abs(place[other][1] - cy), other))
+        used_relays.update(chain)
         return net, chain
 
     def tile_base_bits(net):
@@ -436,15 +441,20 @@ def main():
         return len(reached & tile_base)
 
     write_tree = tree_of([(net, inverted) for net, inverted in sorted(write_nets.items())])
-    write_tap, write_chain = tap("write", write_tree, None, taken["inverter"], direct=False, key=tile_base_bits)
-    del taken["buffer"]
-    taken["buffer"] = write_chain[-1]
-    write_relays = write_chain[:-1]
-    write_tap_inverted = polarities["write"]
-    reset_tap, reset_relay = tap("reset", {net: 1 for net in nets_like(reset)}, 1, taken["data"])
-    reset_n_tap, reset_n_relay = tap("reset_n", {net: 1 for net in nets_like(reset_n)}, 1, taken["enable"])
-    marker_candidates = sorted(set(nets_like(marker, running)) - enable_nets - enable_n_nets)
-    marker_tap, marker_relay = tap("marker", {net: 1 for net in marker_candidates}, 1, taken["gate"])
+    write_tap = min((net for net in write_tree if net in netlist.driver
+                     and len(cones.loads.get(net, [])) + 1 <= FANOUT_LIMIT),
+                    key=lambda net: (tile_base_bits(net), cost(net, place[taken["buffer"]]), net))
+    write_relays = []
+    write_tap_inverted = write_tree[write_tap]
+    reset_nets = {net: 1 for net in nets_like(reset)}
+    reset_n_nets = {net: 1 for net in nets_like(reset_n)}
+    reset_tap, reset_relay = tap("reset", {**{net: 0 for net in reset_n_nets}, **reset_nets}, 1, taken["data"])
+    reset_n_tap, reset_n_relay = tap("reset_n", {**{net: 0 for net in reset_nets}, **reset_n_nets}, 1,
+                                     taken["enable"])
+    marker_true = set(nets_like(marker, running)) - enable_nets - enable_n_nets
+    marker_false = set(nets_like(tuple(1 - row for row in marker), running)) - enable_nets - enable_n_nets
+    marker_tap, marker_relay = tap("marker", {**{net: 0 for net in marker_false}, **{net: 1 for net in marker_true}},
+                                   1, taken["gate"])
     bit_33 = registers_matching(netlist, BIT_33)
     if len(bit_33) != 1:
         fail(f"{BIT_33} matches {len(bit_33)} registers")
@@ -613,7 +623,7 @@ def main():
         out.write("}\n")
     for role, name in taken.items():
         print(f"spare {role}: {name} {spares[name]}")
-    for role, net, chain, consumer in (("write", write_tap, write_chain, taken["inverter"]),
+    for role, net, chain, consumer in (("write", write_tap, [taken["buffer"]], taken["inverter"]),
                                        ("reset", reset_tap, reset_relay, taken["data"]),
                                        ("reset_n", reset_n_tap, reset_n_relay, taken["enable"]),
                                        ("marker", marker_tap, marker_relay, taken["gate"]),
