@@ -4,7 +4,10 @@
 Each file of a hand-off gets its SHA-256. A GDS file gets it with the dates
 of its library and cell headers (the BGNLIB and BGNSTR records) set to zero,
 and a SPEF file without its *DATE line, since the merge and the extraction
-write the time of the run there.
+write the time of the run there. The byte count is compared too, except
+for SPEF, whose *DATE line changes length with the names of the weekday and
+month (a build on a Tuesday is one byte longer than one on a Sunday); its
+digest, over every other line, decides.
 
   handoff_digests.py --handoff build/handoff --write runs/handoff_digests.tsv
   handoff_digests.py --handoff build/handoff --compare runs/handoff_digests.tsv
@@ -146,7 +149,8 @@ def main():
                 continue
             size, sha = table[(level, name)]
             try:
-                equal = os.path.getsize(path) == size and digest(path) == sha
+                same_size = path.endswith(".spef") or os.path.getsize(path) == size
+                equal = same_size and digest(path) == sha
             except ValueError as error:
                 print(f"INFO {error}")
                 equal = False
