@@ -78,6 +78,36 @@ How a later change uses them:
 - A spare flop is already clocked: its CLK sits on a leaf net of the tree, one spare flop a leaf, so it needs no clock wiring and keeps the tree's balance. Its D is cut from the low net and wired to the new logic. In the slice, every spare flop's leaf lies behind a clock gate of the touched rows or the slot FIFOs (no ungated leaf there has room), so the flop is clocked only when that gate's row or lane is enabled; a change that needs a free-running clock moves CLK in metal to an ungated leaf and checks that leaf's limits. At the top, 38 of the 62 spare flops sit on ungated leaves.
 - To put a spare flop on a chain, cut its SI and SE from the low net, wire SE to the nearest ``scan_en`` branch, and splice it between two neighbouring flops of a chain: the earlier flop's QN into the spare's SI, and the spare's QN into the later flop's SI. The chain grows by one flop and, since ``SDFHx1`` has only QN, its inversion count changes parity, which the test program must follow; the project's floorplan and scan check then expects that flop on the chain, so its name leaves the spare list.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the configuration field ``hold_base`` at bit 33 of a configuration beat (Sumbe-ACC interface, West beats). While it is 1, a tile-end beat leaves the tile base as it is, as in release 1.0; while it is 0, which reset gives, the base steps as in releases 1.1 to 1.4. Bits 34 to 127 of a configuration beat are reserved and must be written as 0. Release 1.5 reads bit 33, so firmware that leaves it undefined would lose the step with no error. We ask the firmware owners to confirm that every configuration beat writes bit 33 as 0, or as the ``hold_base`` they mean, before the metal masks are ordered.
+
+The current hand-off is ``build/handoff/acc_slice_spare`` for the slice, which release 1.5 keeps from release 1.4, and ``build/handoff/sumbe_acc_hold_base`` for the block, twenty files each under the names ``acc_slice`` and ``sumbe_acc``. The block is release 1.4's routed top changed in metal and vias alone: no cell is added, removed, resized or moved, the fill stays, and ports, pins, pin order, outline and the clock tree are release 1.4's, as sign-off's ``frozen`` check proves. The change rewires 27 nets on M1 to M7 and the vias V1 to V6, so the masks of those layers change; the base layers, M8, M9 and V7 to V8 stay.
+
+Spares used (the stage's list ``spare_edits.tsv``, which the spare and scan checks read):
+
+========================== ========================= =========================================
+Spare                      Cell                      Use
+========================== ========================= =========================================
+``spare_config_ff0``       ``SDFHx1_ASAP7_75t_R``    the ``hold_base`` register, on an ungated leaf
+``spare_config_mux0``      ``AO22x1_ASAP7_75t_SL``   load mux (bit 33 on a write, else held)
+``spare_config_nor0``      ``NOR2x1_ASAP7_75t_SL``   synchronous reset of the register
+``spare_config_buf0``      ``BUFx4_ASAP7_75t_SL``    configuration write (its complement), buffered
+``spare_config_inv0``      ``INVx2_ASAP7_75t_SL``    write, other polarity
+``spare_config_nand0``     ``NAND2x1_ASAP7_75t_SL``  marker gated by ``hold_base``
+``spare_config_nand1``     ``NAND2x1_ASAP7_75t_SL``  the tile base's enable term
+``spare_config_inv1``      ``INVx2_ASAP7_75t_SL``    its complement
+``spare_b06_inv0``         ``INVx2_ASAP7_75t_R``     relay of the reset, inverting
+``spare_a04_inv0``         ``INVx2_ASAP7_75t_R``     relay of payload bit 33, inverting
+``spare_a05_inv0``         ``INVx2_ASAP7_75t_R``     relay of payload bit 33, inverting
+``spare_a06_inv0``         ``INVx2_ASAP7_75t_R``     relay of payload bit 33, inverting
+========================== ========================= =========================================
+
+Left at the top: 453 of the 465 spare cells, with 61 spare flops (37 on ungated leaves). The relays are inverters, one from each of the groups ``a04``, ``a05``, ``a06`` and ``b06``, each of which keeps a second inverter, so 30 of the 31 groups still hold every kind of spare; the configuration group keeps its second flop, its XNOR, AOI22, OAI22 and second NOR2, and its ties. The spare check of the release 1.5 sign-off run measures 39.0 um from the farthest placed cell to a group that holds every kind, against 40 um. The slice's 240 spares are all left.
+
+Scan chain 38 of the block (``scan_in[38]`` to ``scan_out[38]``) takes the used flop between ``u_config.tile_label[12]`` and ``u_config.tile_base_q[16]``. It now holds 767 flops instead of 766, the only chain of the block that is longer than the others, and since each ``SDFHx1`` inverts, it now inverts what it shifts where it did not before. The test program must load and compare that chain with one more bit and the other polarity; the hand-off netlist gives its order. Every other chain is as in release 1.4.
+
 Footprint, layers and orientation
 ---------------------------------
 
