@@ -669,9 +669,16 @@ The RTL gets one register in ``acc_config`` and one more bit of ``config_value``
 Taps
 ~~~~
 
-A new wire slows the other loads of the net it taps, and the plan's bound of 1 ps on every other endpoint counts that. Each tap is therefore the net of the right value, buffers and inverters of it included, that costs least as its wire length over the driver's strength, taken directly or through a free spare buffer (a relay) where that costs less, at a cost of 2 um for each relay. A relay's output runs at most 60 um, since a ``BUFx4`` reached 92 to 137 ps of transition over 120 to 140 um in the first trial, against the 90 ps limit. The configuration write always goes through a spare buffer, on the branch that feeds the fewest tile base bits, because the top's worst setup path ends at the tile base through that write (DR-43).
+A new wire slows the other loads of the net it taps, and the plan's bound of 1 ps on every other endpoint counts that. Each tap is therefore the net of the right value, in either polarity and buffers and inverters of it included, that costs least as its wire length over the driver's strength, taken directly or through free spare inverters (relays) where that costs less, at 2 um for each relay. The relays' count sets the polarity the tap must have. A relay is one inverter from a group, never from the configuration group, and each of those groups keeps a second inverter, so every group but the configuration group still holds every kind of spare. A relay's output runs at most 60 um, since a ``BUFx4`` reached 92 to 137 ps of transition over 120 to 140 um in a trial, against the 90 ps limit. The configuration write goes into the configuration group's buffer from the branch of its tree that feeds the fewest tile base bits, because the top's worst setup path ends at the tile base through that write (DR-43).
 
-Payload bit 33 is held in the crossbar at x = 88 um, 240 um west of the configuration group, and its buffer tree feeds the port queues on paths that the first trial, which wired the register's QN straight to the mux, slowed by 196 ps. It now reaches the mux through three spare buffers of the spine grid (groups a04, a05 and a06), the first 12 um from a buffer of the tree.
+Payload bit 33 is held in the crossbar at x = 88 um, 240 um west of the configuration group, and its buffer tree feeds the port queues on paths that the first trial, which wired the register's QN straight to the mux, slowed by 196 ps. It now reaches the mux through three spare inverters of the spine grid (groups a04, a05 and a06). The reset reaches the register's NOR2 through one more (group b06); the reset's complement and the marker are taken directly.
+
+Trials, each run through the stage and its timing report on release 1.4's routed top:
+
+1. QN of the payload register wired straight to the mux: 196 ps of setup lost at the port queues.
+2. Spare buffers as relays with no bound on their reach: relay transitions of 92 to 137 ps, over the 90 ps limit.
+3. Spare buffers as relays, each output within 60 um: timing met, but four spine groups lost their only buffer and the spare check's largest distance to a group with every kind grew to 96.6 um, against 40 um.
+4. Spare inverters as relays, one from a group that keeps a second (the plan above): timing met, the transitions at most 86.4 ps, and the largest distance 39.0 um.
 
 Scan
 ~~~~
@@ -683,7 +690,7 @@ Nets rerouted
 
 The stage routes the cut and new nets alone, with every other net held as in release 1.4. The planned count, which sign-off's goal ``nets_rerouted`` takes, is 27:
 
-- 8 new nets of the register and its gates, and one new net for each of the 4 relays;
+- 8 new nets of the register and its gates, and one new net for each of the 4 relay inverters;
 - the 5 tapped nets (write, reset, reset_n, marker, bit 33), the chain link and the ``scan_en`` net;
 - the 2 nets of reset-or-marker and its complement, whose 8 entry pins move;
 - the configuration group's 2 tie nets and the low tie net of each relay's group (4), which lose the used inputs.
