@@ -99,3 +99,13 @@ hold-base-handoff: hold-base-views
 	$(call level_make,sumbe_acc,$(HOLD_BASE_VARS) handoff-level)
 
 endif
+
+# PICTURE
+# The change's region with the used spares and the rerouted nets
+# (runs/sumbe_acc_hold_base_change.png), drawn by scripts/hold_base_picture.py.
+.PHONY: hold-base-picture
+hold-base-picture:
+	python3 scripts/hold_base_picture.py --start build/sumbe_acc_spare/final.def \
+	  --def build/sumbe_acc_hold_base/final.def --edits build/sumbe_acc_hold_base/spare_edits.tsv \
+	  --lef $(foreach vt,R SL L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --macro-lef build/acc_slice_spare/views/acc_slice.lef --scale 4 --out build/sumbe_acc_hold_base_change.png
