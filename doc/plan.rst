@@ -671,7 +671,7 @@ Taps
 
 A new wire slows the other loads of the net it taps, and the plan's bound of 1 ps on every other endpoint counts that. Each tap is therefore the net of the right value, in either polarity and buffers and inverters of it included, that costs least as its wire length over the driver's strength, taken directly or through free spare inverters (relays) where that costs less, at 2 um for each relay. The relays' count sets the polarity the tap must have. A relay is one inverter from a group, never from the configuration group, and each of those groups keeps a second inverter, so every group but the configuration group still holds every kind of spare. A relay's output runs at most 60 um, since a ``BUFx4`` reached 92 to 137 ps of transition over 120 to 140 um in a trial, against the 90 ps limit. The configuration write goes into the configuration group's buffer from the branch of its tree that feeds the fewest tile base bits, because the top's worst setup path ends at the tile base through that write (DR-43).
 
-Payload bit 33 is held in the crossbar at x = 88 um, 240 um west of the configuration group, and its buffer tree feeds the port queues on paths that the first trial, which wired the register's QN straight to the mux, slowed by 196 ps. It now reaches the mux through three spare inverters of the spine grid (groups a04, a05 and a06). The reset reaches the register's NOR2 through one more (group b06); the reset's complement and the marker are taken directly.
+Payload bit 33 is held in the crossbar, west of the configuration group (the first relay, in group a04, sits at x = 228 um and the group at x = 341 um), and its buffer tree feeds the port queues on paths that the first trial, which wired the register's QN straight to the mux, slowed by 196 ps. It now reaches the mux through three spare inverters of the spine grid (groups a04, a05 and a06). The reset reaches the register's NOR2 through one more (group b06); the reset's complement and the marker are taken directly.
 
 Trials, each run through the stage and its timing report on release 1.4's routed top:
 

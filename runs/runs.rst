@@ -549,3 +549,4 @@ Records of the runs that decided something:
 - Slice hold in release 1.2 (``slice_hold_release_1_2.rst``), which traced the gated slice's lower hold margin to the loads that its ECO moved on shared tree nets.
 - Release 1.3 ECO (``scan_clock_release_1_3.rst``), the edit on release 1.1's routed top that sized down the scan clock's first buffer, its two trials and the figures before and after.
 - Release 1.4 spare groups (``spare_release_1_4.rst``), the spare stages on release 1.2's slice and release 1.3's top, their trials and the figures before and after.
+- Release 1.5 ``hold_base`` (``hold_base_release_1_5.rst``), the metal-only stage on release 1.4's top, its four trials, the figures before and after, and the timing of the clean ``make signoff``.

@@ -86,6 +86,21 @@ sumbe_acc_gated,setup_slack_ns,0.029928
 sumbe_acc_gated,synth_cells,43980
 sumbe_acc_gated,timed_endpoints,26474
 sumbe_acc_gated,wire_length_um,685768
+sumbe_acc_hold_base,bench_drain_cycles,1864
+sumbe_acc_hold_base,bench_sustained_rate,7.813
+sumbe_acc_hold_base,cell_area_um2,8001.01
+sumbe_acc_hold_base,core_area_um2,32538.2
+sumbe_acc_hold_base,die_area_um2,129547
+sumbe_acc_hold_base,excepted_endpoints,1221
+sumbe_acc_hold_base,exceptions,9
+sumbe_acc_hold_base,hold_slack_ns,0.009969
+sumbe_acc_hold_base,max_delays_ns,12.066
+sumbe_acc_hold_base,period_ns,1.176
+sumbe_acc_hold_base,power_mw,166.977
+sumbe_acc_hold_base,setup_slack_ns,0.029919
+sumbe_acc_hold_base,synth_cells,44106
+sumbe_acc_hold_base,timed_endpoints,26478
+sumbe_acc_hold_base,wire_length_um,686836
 sumbe_acc_scan_clock,bench_drain_cycles,1864
 sumbe_acc_scan_clock,bench_sustained_rate,7.813
 sumbe_acc_scan_clock,cell_area_um2,7939.99
