@@ -186,6 +186,8 @@ Run B (commit b128776, fresh clone, empty build folder, 15 cores): ``make signof
 
 The top's sign-off waits for the slice's, whose report it reads; it starts 5 min after its level is built. Run A (commit 51498b7) took 1,643 s and failed only at the hand-off comparison (below). ``signoff run --release signoff/sumbe_acc_hold_base.toml`` on run B's build (own ``--out``, 15 threads) gave ``SIGNOFF PASS sumbe_acc_hold_base: 31 passed; not applicable: antenna, rebuilt, faults`` in 864 s.
 
+CI: ``.ci/run`` in a fresh clone of 76be3f3 with an empty HOME, on an idle machine, ended ``24 passed, 0 failed`` in 942 s; its release 1.5 steps: ``signoff_hold_base_top`` 261 s, ``mutants_hold_base_config`` 38 s, ``hold_base_bench`` 42 s.
+
 What failed or went unchecked
 -----------------------------
 
