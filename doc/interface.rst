@@ -86,7 +86,7 @@ Peak intake is one beat of eight products a cycle. On uniformly spread coordinat
 Drain
 -----
 
-After a tile-end marker is accepted, the block finishes every product ahead of it and then drains the tile. ``west_ready`` is low from the cycle after the marker's handshake until the tile's last beat has been shown, so the next tile's products cannot pass the marker.
+After a tile-end marker is accepted, the block finishes every product ahead of it and then drains the tile. ``west_ready`` is low from the cycle after the marker's handshake until the tile's last beat has been shown, so the next tile's products cannot pass the marker. It rises again in the cycle after that beat.
 
 Rows are sent in order from row 0 to the last row, each as one or more beats, with no idle cycle between the first beat of the tile and its last. A row has n touched pairs, where pair p holds columns 2p and 2p+1 and is touched when either column is. Its beats hold 1 + n slots, four to a beat, so it takes ceil((1 + n) / 4) beats:
 
