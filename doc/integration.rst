@@ -270,7 +270,7 @@ The west port is a valid/ready port. A beat is taken at an edge where ``west_val
 
 - Peak intake is one beat of eight products a cycle. On uniformly spread coordinates the block sustains at least seven products a cycle with ``west_valid`` held high.
 - ``west_ready`` stays low from the cycle after a tile-end beat until that tile's last east beat, and rises in the cycle after it. A dense tile drains in about 2,176 cycles, and an empty one in 128.
-- ``west_ready`` can also be low for a few cycles around a configuration beat while the products ahead of it finish.
+- ``west_ready`` can also be low around a configuration beat while the products ahead of it finish. The Sumbe-ACC interface (West beats) bounds that stall.
 
 East receiver
 -------------

@@ -53,7 +53,7 @@ Field           Bits of ``west_value`` Reset value  Meaning
 (reserved)      127 to 34                           written as 0
 =============== ====================== ============ =========================================
 
-A configuration beat takes effect for every product beat accepted after it, and never for one accepted before it. The block may hold ``west_ready`` low for a few cycles while the products ahead of it finish. The tile base has no effect on coordinates. It labels a tile: the value in force when a tile-end beat is accepted is shown on ``east_base`` for every beat of that tile's drain, so a configuration beat that follows the tile-end beat labels the next tile.
+A configuration beat takes effect for every product beat accepted after it, and never for one accepted before it. The block may hold ``west_ready`` low for up to eight cycles while the products ahead of it finish. The tile base has no effect on coordinates. It labels a tile: the value in force when a tile-end beat is accepted is shown on ``east_base`` for every beat of that tile's drain, so a configuration beat that follows the tile-end beat labels the next tile.
 
 How the base moves between configuration beats depends on the release:
 
