@@ -275,7 +275,7 @@ The west port is a valid/ready port. A beat is taken at an edge where ``west_val
 East receiver
 -------------
 
-The east port has no ready, so the receiver must take a beat in each cycle in which ``east_valid`` is high. A tile leaves as one beat or more per row, rows 0 to 127 in order (0 to 63 at ``ROWS_PER_SLICE = 8``), with no idle cycle between its first and last beat. A row takes 1 to 17 beats. Without contention the first beat comes within 20 cycles of the tile-end handshake. While ``east_valid`` is low, all east outputs are zero.
+The east port has no ready, so the receiver must take a beat in each cycle in which ``east_valid`` is high. A tile leaves as one beat or more per row, rows 0 to 127 in order (0 to 63 at ``ROWS_PER_SLICE = 8``), with no idle cycle between its first and last beat. A row takes 1 to 17 beats. Without contention (Sumbe-ACC interface, Drain) the first beat comes within 20 cycles of the tile-end handshake. While ``east_valid`` is low, all east outputs are zero.
 
 The tile base is a 32-bit label and has no effect on coordinates. The value in force when a tile-end beat is taken is shown on ``east_base`` with each beat of that tile, so the chip can use it to tell tiles apart or to address their output. A configuration beat sent after a tile-end beat labels the next tile.
 

@@ -97,7 +97,7 @@ Rows are sent in order from row 0 to the last row, each as one or more beats, wi
 
 A row with no touched pair still sends its bitmap beat, so a tile takes at least as many beats as it has rows. Every beat of row r shows ``east_row = r``, ``east_row_last`` marks the row's last beat, and ``east_tile_last`` marks the last beat of the last row.
 
-Without contention, the first beat of the tile is shown no later than cycle 20 after the marker's handshake edge. A tile with no products, and two markers back to back, each drain a full tile of bitmap beats.
+Without contention, when no product ahead of the marker waits in a slice port's queue and no configuration beat ahead of it waits for earlier products, the first beat of the tile is shown no later than cycle 20 after the marker's handshake edge. A tile with no products, and two markers back to back, each drain a full tile of bitmap beats.
 
 Reset
 -----
