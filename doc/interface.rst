@@ -42,7 +42,7 @@ West beats
 
 A beat of type 0 carries up to eight products. Lane i holds a product when ``west_lane_valid[i]`` is 1, and the lanes may be filled in any pattern, including none. Any lanes may hold the same coordinate.
 
-A beat of type 1 is a configuration beat. Its fields are taken from ``west_value`` and the lane enables are ignored.
+A beat of type 1 is a configuration beat. Its fields are taken from ``west_value``, and ``west_lane_valid``, ``west_row`` and ``west_col`` are ignored.
 
 =============== ====================== ============ =========================================
 Field           Bits of ``west_value`` Reset value  Meaning
