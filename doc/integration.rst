@@ -268,7 +268,7 @@ Multiplier array
 
 The west port is a valid/ready port. A beat is taken at an edge where ``west_valid`` and ``west_ready`` are both high, and at no other edge, so the array may change or withdraw a beat that has not been taken. ``west_ready`` comes from a flop, gated only by reset, so it has no path from the west inputs, and the array may compute ``west_valid`` from it.
 
-- Peak intake is one beat of eight products a cycle. On uniformly spread coordinates the block sustains at least seven products a cycle with ``west_valid`` held high.
+- Peak intake is one beat of eight products a cycle while no slice port gets more than one product a beat (Sumbe-ACC interface, Slice ports). On uniformly spread coordinates the block sustains at least seven products a cycle with ``west_valid`` held high.
 - ``west_ready`` stays low from the cycle after a tile-end beat until that tile's last east beat, and rises in the cycle after it. A dense tile drains in about 2,176 cycles, and an empty one in 128.
 - ``west_ready`` can also be low around a configuration beat while the products ahead of it finish. The Sumbe-ACC interface (West beats) bounds that stall.
 

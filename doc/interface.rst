@@ -81,7 +81,7 @@ Each coordinate (row, column) has a signed 32-bit accumulator and a touched flag
 
 A coordinate is touched once any product beat of the tile has held it, even where its merged sum is zero. The order in which different coordinates are updated inside the block is free, because each coordinate's result depends only on the beats in order. Back-to-back beats on one coordinate, on both columns of one pair, or on one coordinate two beats apart all give the same result as the rule above.
 
-Peak intake is one beat of eight products a cycle. On uniformly spread coordinates with ``west_valid`` held high, the block takes at least seven products a cycle on average, counted from the first to the last product beat of a tile. A product accepted at edge 0 is written into its SRAM at edge 11 or 12 when no other product waits ahead of it (of eight single products probed, the two to port 0 of slices 0 and 2 were written at edge 12), within the limit of 13 cycles. That is not seen at the ports, but the testbench measures it.
+Peak intake is one beat of eight products a cycle while no slice port gets more than one product a beat. On uniformly spread coordinates with ``west_valid`` held high, the block takes at least seven products a cycle on average, counted from the first to the last product beat of a tile. A product accepted at edge 0 is written into its SRAM at edge 11 or 12 when no other product waits ahead of it (of eight single products probed, the two to port 0 of slices 0 and 2 were written at edge 12), within the limit of 13 cycles. That is not seen at the ports, but the testbench measures it.
 
 Drain
 -----
