@@ -5,7 +5,7 @@ Sumbe-ACC sums sparse signed products into a tile of INT32 accumulators and send
 
 All ports are synchronous to the rising edge of ``clk`` in functional mode. A transfer happens at an edge where both ``west_valid`` and ``west_ready`` are high. We count cycles from such an edge: the handshake edge is edge 0, and "cycle n" is the time between edge n-1 and edge n, so a value shown in cycle n is sampled at edge n.
 
-The tile has 128 rows and 128 columns at the planned ``ROWS_PER_SLICE = 16``. At ``ROWS_PER_SLICE = 8`` it has 64 rows, and a product must then have ``row[6] = 0``. A product with ``row[6] = 1`` is accumulated into row ``row - 64``.
+The tile has 128 columns and 8 x ``ROWS_PER_SLICE`` rows, which is 128 rows at the planned ``ROWS_PER_SLICE = 16``. ``ROWS_PER_SLICE`` may be 8 to 16. At 8 the block ignores ``row[6]``, so a product with a row of 64 or more is accumulated into row ``row - 64``. At 9 to 15 a product whose row lies beyond the tile is accepted and dropped, and changes no accumulator or touched flag.
 
 Top ports
 ---------
