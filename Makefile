@@ -327,3 +327,4 @@ include scripts/spare.mk
 include scripts/hold_base.mk
 include scripts/hold_base_checks.mk
 include scripts/hold_base_bench.mk
+include scripts/reset_gate_bench.mk
