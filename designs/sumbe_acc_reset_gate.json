@@ -52,7 +52,7 @@
   "inc": [],
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=collisions +seed=1",
+   "+test=collisions,port_bursts +seed=1",
    "+test=drain +seed=1",
    "+test=saturation +seed=1",
    "+test=tiles +seed=1",
@@ -62,7 +62,7 @@
    "+test=random +seed=2",
    "+test=case +case=tests/cases/short_reset_pulses.beats",
    "+test=test_mode +seed=1",
-   "+test=tile_labels +seed=1"
+   "+test=tile_labels,config_quiet +seed=1"
   ],
   "data": [
    "tests/cases"

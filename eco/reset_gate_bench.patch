@@ -12,10 +12,115 @@
      if (reason == "" && errors == 0 && (beats_left > 0 || stimulus.pending.size() > 0 || offering))
        reason = "stimulus or drain left unfinished";
      if (reason != "")
-@@ -938,6 +942,206 @@
+@@ -938,6 +942,311 @@
        step_from(32'hf << (4 * group));
    endtask
  
++  // PORT BURSTS
++  // All eight products of a beat go to one slice port, so back-to-back beats keep its queue full.
++  // The sort orders a port's products by local row, and the lowest rows come as pairs that merge,
++  // so a lane reaches the crossbar with each rank from its position down, into an empty queue and
++  // into a full one.
++  localparam int BURST_PAIRS = 4;
++  localparam int BURST_BEATS = 3;
++  localparam int BURST_IDLE = 20;
++  localparam int BURST_RANDOM_BEATS = 6;
++
++  function automatic int port_row(int port, int local_row);
++    return port / 2 + SLICES * local_row;
++  endfunction
++
++  function automatic int port_col(int port);
++    return ($urandom_range(127, 0) & ~8) | (8 * (port % 2));
++  endfunction
++
++  task automatic port_beat(int port, int pairs, int gap);
++    int local_rows [$];
++    int needed;
++
++    // distinct local rows, drawn in ascending order
++    needed = LANES - pairs;
++    for (int local_row = 0; local_row < TILE_ROWS / SLICES; local_row++)
++      if ($urandom_range(TILE_ROWS / SLICES - local_row - 1, 0) < needed) begin
++        local_rows.push_back(local_row);
++        needed--;
++      end
++
++    foreach (local_rows[index]) begin
++      int row;
++      int col;
++      row = port_row(port, local_rows[index]);
++      col = port_col(port);
++      stimulus.stage(row, col, stimulus.random_value());
++      if (index < pairs)
++        stimulus.stage(row, col, stimulus.random_value());
++    end
++    stimulus.flush(gap);
++  endtask
++
++  task automatic run_port_bursts();
++    for (int port = 0; port < 2 * SLICES; port++) begin
++      // merged pairs first, after an idle gap and then back to back
++      for (int pairs = 0; pairs < BURST_PAIRS; pairs++)
++        for (int beat = 0; beat < BURST_BEATS; beat++)
++          port_beat(port, pairs, (beat == 0) ? BURST_IDLE : 0);
++
++      // merges at random, from a few coordinates of the port
++      for (int beat = 0; beat < BURST_RANDOM_BEATS; beat++) begin
++        int rows [LANES];
++        int cols [LANES];
++        int count;
++
++        count = $urandom_range(LANES, 2);
++        for (int index = 0; index < count; index++) begin
++          rows[index] = port_row(port, $urandom_range(TILE_ROWS / SLICES - 1, 0));
++          cols[index] = port_col(port);
++        end
++        for (int lane = 0; lane < LANES; lane++) begin
++          int pick;
++          pick = $urandom_range(count - 1, 0);
++          stimulus.stage(rows[pick], cols[pick], stimulus.random_value());
++        end
++        stimulus.flush($urandom_range(1, 0) ? 0 : $urandom_range(BURST_IDLE, 1));
++      end
++    end
++    marker_and_wait();
++  endtask
++
++  // CONFIGURATION AFTER IDLE CYCLES
++  // The settle count has long run out, so the configuration beat waits for nothing, whatever the
++  // number of idle cycles ahead of it.
++  localparam int QUIET_OFFSETS = 6;
++  localparam int QUIET_BEATS = 12;
++
++  task automatic run_config_quiet();
++    for (int offset = 0; offset < QUIET_OFFSETS; offset++) begin
++      longint start;
++      longint first_edge;
++
++      stimulus.uniform_beats(2);
++      marker_and_wait();
++      wait_edges(QUIET_CYCLES + offset);
++      start = handshakes;
++      configure_hold(32'h00005000 + offset, 1'($urandom));
++      for (int beat = 0; beat < QUIET_BEATS; beat++) begin
++        stimulus.stage(stimulus.random_row(), $urandom_range(127, 0), stimulus.random_value());
++        stimulus.flush();
++      end
++
++      while (handshakes < start + 1)
++        @(negedge clk);
++      first_edge = edge_count;
++      while (handshakes < start + 1 + QUIET_BEATS)
++        @(negedge clk);
++      if (edge_count - first_edge != QUIET_BEATS)
++        finish_run($sformatf("%0d beats after a configuration beat offered %0d idle cycles after a drain took %0d edges",
++                             QUIET_BEATS, QUIET_CYCLES + offset, edge_count - first_edge));
++      marker_and_wait();
++      expect_label(32'h00005000 + offset);
++    end
++  endtask
++
 +  // RESET PULSE
 +  // A pulse on rst_n that holds no rising edge of clk must act as a longer one. Release 1.5 let
 +  // west_ready and the east outputs through again at its release.
@@ -219,7 +324,7 @@
    // CASE FILE
    // Beat lists in the reference model's text form. "I n" adds n idle cycles before the next beat,
    // and "R wait low" drops rst_n for low cycles once wait cycles have passed after the last beat.
-@@ -1052,7 +1256,23 @@
+@@ -1052,7 +1361,23 @@
    endtask
  
    // MAIN
@@ -243,7 +348,7 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("test=%s", test));
-@@ -1067,22 +1287,26 @@
+@@ -1067,22 +1392,28 @@
      wait_edges(10);
      #(period_ns * 0.3) rst_n = 1'b1;
  
@@ -279,6 +384,8 @@
 +        "hold_base":  run_hold_base();
 +        "reset_pulse": run_reset_pulse();
 +        "reset_pulse_drain": run_reset_pulse_drain();
++        "port_bursts": run_port_bursts();
++        "config_quiet": run_config_quiet();
 +        default:      finish_run({"unknown test ", names[index]});
 +      endcase
 +      wait_drained();
