@@ -57,10 +57,10 @@ set access [expr {round(1.0 * $dbu)}]
 
 # CLOCK NETS
 # The network is followed from the clock ports through every cell that is not
-# a sink. A leaf buffer is a tree cell whose output feeds only sinks and clock
-# gates, and a trunk is every clock net above the leaf buffers: one that the
-# port drives, or that feeds a tree cell other than a leaf buffer, or a
-# hardened slice, whose own tree goes on inside it.
+# a sink. A trunk is every clock net above the leaf buffers: one that a clock
+# port drives, or that feeds a buffer or inverter of the tree, leaf or not, a
+# hardened slice, or a clock gate with such a cell behind it. The leaf nets
+# are then the outputs of leaf buffers and clock gates, which feed only sinks.
 proc is_gate {inst} {
   regexp {^ICG} [[$inst getMaster] getName]
 }
@@ -85,22 +85,9 @@ proc loads {net} {
   return $insts
 }
 
-proc is_leaf_buffer {inst} {
-  foreach net [output_nets $inst] {
-    foreach load [loads $net] {
-      if {[is_sink $load]} {
-        continue
-      }
-      if {[is_gate $load]} {
-        foreach gated [output_nets $load] {
-          foreach flop [loads $gated] {
-            if {![is_sink $flop]} {
-              return 0
-            }
-          }
-        }
-        continue
-      }
+proc feeds_only_sinks {net} {
+  foreach load [loads $net] {
+    if {![is_sink $load]} {
       return 0
     }
   }
@@ -136,8 +123,14 @@ while {[llength $queue]} {
       set trunk 1
       continue
     }
-    if {![is_gate $inst] && ![is_leaf_buffer $inst]} {
+    if {![is_gate $inst]} {
       set trunk 1
+    } else {
+      foreach gated [output_nets $inst] {
+        if {![feeds_only_sinks $gated]} {
+          set trunk 1
+        }
+      }
     }
     lappend queue {*}[output_nets $inst]
   }
