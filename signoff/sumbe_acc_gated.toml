@@ -70,4 +70,4 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_west_in.*"]
 modes = ["func"]
-reason = "rst_n also forces west_ready low, so the west registers that follow the handshake can see its assertion. They are reset by the synchronized reset two cycles later, and at release the ready flop is still in reset, so the release never reaches them"
+reason = "rst_n also forces west_ready low, so the west registers that follow the handshake can see its assertion. The synchronizer's output falls with the pin and resets them at every edge while it is low. Where the pulse holds a clock edge, the ready flop is still in reset at release, so the release never reaches them. A pulse that holds no clock edge reopens the gate at release with the ready flop as it was, and a beat offered then is taken and lost: a fault of this design that release 1.6 mends"
