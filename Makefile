@@ -154,12 +154,12 @@ TOP_CORES ?= 8
 HANDOFF_JOBS ?= 3
 RELEASE_LOGS := build/release-logs
 
-SLICE_TASKS := layout/acc_slice layout/acc_slice_gated layout/acc_slice_spare
+SLICE_TASKS := layout/acc_slice layout/acc_slice_gated layout/acc_slice_spare layout/acc_slice_trunk
 TOP_TASKS := layout/sumbe_acc layout/sumbe_acc_eco layout/sumbe_acc_scan_clock layout/sumbe_acc_gated \
-  layout/sumbe_acc_spare layout/sumbe_acc_hold_base
+  layout/sumbe_acc_spare layout/sumbe_acc_hold_base layout/sumbe_acc_reset_gate
 HANDOFF_TASKS := handoff/acc_slice handoff/acc_slice_gated handoff/acc_slice_spare handoff/sumbe_acc \
   handoff/sumbe_acc_eco handoff/sumbe_acc_scan_clock handoff/sumbe_acc_gated handoff/sumbe_acc_spare \
-  handoff/compare handoff/sumbe_acc_hold_base
+  handoff/sumbe_acc_hold_base handoff/acc_slice_trunk handoff/sumbe_acc_reset_gate handoff/compare
 .PHONY: release-logs $(SLICE_TASKS) $(TOP_TASKS) $(HANDOFF_TASKS)
 
 # $(1): task, $(2): command. Start, end and status go to the task's log.
@@ -188,6 +188,8 @@ layout/acc_slice_gated: layout/acc_slice
 	$(call release_task,$@,$(call slice_make,gated-views))
 layout/acc_slice_spare: layout/acc_slice_gated
 	$(call release_task,$@,$(call slice_make,spare-views))
+layout/acc_slice_trunk: layout/acc_slice_spare
+	$(call release_task,$@,$(call slice_make,trunk-views))
 
 layout/sumbe_acc: layout/acc_slice
 	$(call release_task,$@,$(call top_make,views))
@@ -201,6 +203,8 @@ layout/sumbe_acc_spare: layout/sumbe_acc_gated layout/acc_slice_spare
 	$(call release_task,$@,$(call top_make,spare-views))
 layout/sumbe_acc_hold_base: layout/sumbe_acc_spare
 	$(call release_task,$@,$(call top_make,hold-base-views))
+layout/sumbe_acc_reset_gate: layout/sumbe_acc_hold_base layout/acc_slice_trunk
+	$(call release_task,$@,$(call top_make,reset-gate-views))
 
 handoff/acc_slice: layout/acc_slice
 	$(call release_task,$@,$(call handoff_make,acc_slice,handoff-level))
@@ -218,11 +222,16 @@ handoff/sumbe_acc_gated: handoff/sumbe_acc_scan_clock layout/sumbe_acc_gated
 	$(call release_task,$@,$(call handoff_make,sumbe_acc,gated-top-handoff))
 handoff/sumbe_acc_spare: handoff/sumbe_acc_gated layout/sumbe_acc_spare
 	$(call release_task,$@,$(call handoff_make,sumbe_acc,spare-handoff))
-handoff/sumbe_acc_hold_base: handoff/compare layout/sumbe_acc_hold_base
+handoff/sumbe_acc_hold_base: handoff/sumbe_acc_spare layout/sumbe_acc_hold_base
 	$(call release_task,$@,$(call handoff_make,sumbe_acc,hold-base-handoff))
+handoff/acc_slice_trunk: handoff/sumbe_acc_hold_base layout/acc_slice_trunk
+	$(call release_task,$@,$(call handoff_make,acc_slice,trunk-handoff))
+handoff/sumbe_acc_reset_gate: handoff/acc_slice_trunk layout/sumbe_acc_reset_gate
+	$(call release_task,$@,$(call handoff_make,sumbe_acc,reset-gate-handoff))
 
-# Releases 1.0 to 1.4 are signed off while their hand-offs equal the table's.
-handoff/compare: handoff/sumbe_acc_spare
+# The earlier releases are signed off while their hand-offs equal the
+# table's; a hand-off that the table does not hold is listed and not judged.
+handoff/compare: handoff/sumbe_acc_reset_gate
 	$(call release_task,$@,$(MAKE) --no-print-directory handoff-compare)
 
 handoff:
@@ -230,9 +239,8 @@ handoff:
 	$(MAKE) --no-print-directory release-summary RELEASE_TASKS="$(SLICE_TASKS) $(TOP_TASKS) $(HANDOFF_TASKS)"
 
 # SIGN-OFF
-# make signoff builds every release as above, compares the hand-offs of
-# releases 1.0 to 1.4 with the digest table, and signs off release 1.5's
-# slice (the spare slice of release 1.4, which it keeps) and top, with the
+# make signoff builds every release as above, compares the hand-offs with
+# the digest table, and signs off release 1.6's slice and top, with the
 # project's checks of both. The slice's run takes the slice lane once its
 # level is built, and the top's run the top lane once the top is built and
 # the slice's run, whose report it reads, is done. The checks of the top
@@ -240,18 +248,18 @@ handoff:
 # after the build, for a change to a stage that the releases share.
 # SIGNOFF_FLAGS passes options such as --record to the sign-off runs.
 SIGNOFF_FLAGS ?=
-SIGNOFF_TASKS := signoff/acc_slice_spare checks/acc_slice+spare-checks signoff/sumbe_acc_hold_base \
-  checks/sumbe_acc+hold-base-checks
+SIGNOFF_TASKS := signoff/acc_slice_trunk checks/acc_slice+trunk-checks signoff/sumbe_acc_reset_gate \
+  checks/sumbe_acc+reset-gate-checks
 .PHONY: signoff signoff-all $(SIGNOFF_TASKS)
 
-signoff/acc_slice_spare: layout/acc_slice_spare
-	$(call release_task,$@,signoff run -j $(SLICE_CORES) $(SIGNOFF_FLAGS) signoff/acc_slice_spare.toml)
-checks/acc_slice+spare-checks: signoff/acc_slice_spare
-	$(call release_task,$@,$(call level_make,acc_slice,-k spare-checks))
-signoff/sumbe_acc_hold_base: layout/sumbe_acc_hold_base signoff/acc_slice_spare
-	$(call release_task,$@,signoff run -j $(TOP_CORES) $(SIGNOFF_FLAGS) signoff/sumbe_acc_hold_base.toml)
-checks/sumbe_acc+hold-base-checks: checks/acc_slice+spare-checks layout/sumbe_acc_hold_base
-	$(call release_task,$@,$(call level_make,sumbe_acc,-k hold-base-checks))
+signoff/acc_slice_trunk: layout/acc_slice_trunk
+	$(call release_task,$@,signoff run -j $(SLICE_CORES) $(SIGNOFF_FLAGS) signoff/acc_slice_trunk.toml)
+checks/acc_slice+trunk-checks: signoff/acc_slice_trunk
+	$(call release_task,$@,$(call level_make,acc_slice,-k trunk-checks))
+signoff/sumbe_acc_reset_gate: layout/sumbe_acc_reset_gate signoff/acc_slice_trunk
+	$(call release_task,$@,signoff run -j $(TOP_CORES) $(SIGNOFF_FLAGS) signoff/sumbe_acc_reset_gate.toml)
+checks/sumbe_acc+reset-gate-checks: checks/acc_slice+trunk-checks layout/sumbe_acc_reset_gate
+	$(call release_task,$@,$(call level_make,sumbe_acc,-k reset-gate-checks))
 
 signoff:
 	@$(MAKE) --no-print-directory -k -j 3 $(HANDOFF_TASKS) $(SIGNOFF_TASKS); \
@@ -277,10 +285,10 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_JOBS ?= 3
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_CONFIGS := acc_slice sumbe_acc sumbe_acc_eco acc_slice_gated sumbe_acc_gated sumbe_acc_scan_clock \
-  acc_slice_spare sumbe_acc_spare sumbe_acc_hold_base
+  acc_slice_spare sumbe_acc_spare sumbe_acc_hold_base acc_slice_trunk sumbe_acc_reset_gate
 SIGNOFF_CHECKS := acc_slice+checks sumbe_acc+checks sumbe_acc+eco-checks acc_slice+gated-checks \
   sumbe_acc+gated-checks sumbe_acc+scan-clock-checks acc_slice+spare-checks sumbe_acc+spare-checks \
-  sumbe_acc+hold-base-checks
+  sumbe_acc+hold-base-checks acc_slice+trunk-checks sumbe_acc+reset-gate-checks
 SIGNOFF_ALL_TASKS := $(addprefix signoff-all/,$(SIGNOFF_CONFIGS)) $(addprefix checks-all/,$(SIGNOFF_CHECKS))
 .PHONY: $(SIGNOFF_ALL_TASKS)
 
@@ -317,6 +325,7 @@ $(addprefix checks-all/,$(SIGNOFF_CHECKS)):
 signoff-all/sumbe_acc signoff-all/sumbe_acc_eco: | signoff-all/acc_slice
 signoff-all/sumbe_acc_gated signoff-all/sumbe_acc_scan_clock: | signoff-all/acc_slice_gated
 signoff-all/sumbe_acc_spare signoff-all/sumbe_acc_hold_base: | signoff-all/acc_slice_spare
+signoff-all/sumbe_acc_reset_gate: | signoff-all/acc_slice_trunk
 
 include scripts/checks.mk
 include scripts/ci.mk
@@ -327,4 +336,6 @@ include scripts/spare.mk
 include scripts/hold_base.mk
 include scripts/hold_base_checks.mk
 include scripts/hold_base_bench.mk
+include scripts/reset_gate.mk
+include scripts/reset_gate_checks.mk
 include scripts/reset_gate_bench.mk

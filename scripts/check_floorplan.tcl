@@ -404,8 +404,10 @@ result [expr {[llength $halos] > 0 && [llength $intruders] == 0}] \
   "keep-outs: [llength $intruders] rows within the halos of [llength $halos] macros[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
 
 # SCAN FLOPS
-# The reset synchronizer at the top has an asynchronous clear, which no scan
-# flop of the kit has, so its two stages stay plain and out of the chains.
+# The reset synchronizers at the top (u_reset_sync, and from release 1.6
+# u_east_reset_sync beside the east outputs) have an asynchronous clear,
+# which no scan flop of the kit has, so their stages stay plain and out of
+# the chains.
 # The spare flops of release 1.4 (spare_*) are scan flops that lie on no
 # chain until a later change puts them on one.
 set scan_flops {}
@@ -418,7 +420,7 @@ foreach inst [$block getInsts] {
     dict set scan_flops [$inst getName] 0
   } elseif {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
-  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && !($level eq "sumbe_acc" && [string match {u_reset_sync.*} [$inst getName]])} {
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && !($level eq "sumbe_acc" && [regexp {^u_(east_)?reset_sync\.} [$inst getName]])} {
     lappend plain [$inst getName]
   }
 }
@@ -527,7 +529,7 @@ for {set chain 0} {$chain < $ports} {incr chain} {
   if {$last ne ""} {
     set data [source [[$last findITerm D] getNet]]
     set samples_port [expr {$data != "NULL" && [$data getObjectType] eq "dbBTerm"}]
-    set synchronizer [string match {u_reset_sync.*} [$last getName]]
+    set synchronizer [regexp {^u_(east_)?reset_sync\.} [$last getName]]
     if {$samples_port || $synchronizer} {
       set good 0
     }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draws the region of release 1.5's metal-only change as a PNG.
+"""Draws the region of a change on a routed top as a PNG.
 
 Standard cells are light blue and slices grey, fill is left white. The
 spares that the stage's list names as used are red, with a black outline;
@@ -77,7 +77,7 @@ def segments(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start", required=True, help="release 1.4's routed DEF")
+    parser.add_argument("--start", required=True, help="the routed DEF that the change starts from")
     parser.add_argument("--def", dest="def_file", required=True, help="the changed routed DEF")
     parser.add_argument("--edits", required=True, help="the stage's list of spares used and pins edited")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -162,7 +162,7 @@ def main():
         point(0, py, BLACK)
         point(width - 1, py, BLACK)
     write_png(args.out, width, height, pixels)
-    print(f"hold_base picture: {len(used)} used spares, {len(changed)} changed nets, {len(wires)} wire segments, "
+    print(f"change picture: {len(used)} used spares, {len(changed)} changed nets, {len(wires)} wire segments, "
           f"region {(right - left) / units:.1f} x {(top - bottom) / units:.1f} um on {width} x {height} pixels in {args.out}")
 
 
