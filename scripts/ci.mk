@@ -43,8 +43,8 @@ SIGNOFF_ONLY := lock,design,bench,mutants
 CI_STEPS := grade eco_sources gated_sources \
   flow_slice placed_slice floorplan_slice equiv_slice early_slice views_slice synth_top early_top \
   signoff_top signoff_eco signoff_gated_top signoff_scan_clock_top signoff_gated_slice signoff_slice eco_step \
-  signoff_spare_slice signoff_spare_top hold_base_sources signoff_hold_base_top \
-  mutants_hold_base_config hold_base_bench
+  signoff_spare_slice signoff_spare_top reset_gate_sources signoff_reset_gate_top \
+  mutants_reset_gate_config reset_gate_bench
 .PHONY: $(addprefix ci/,$(CI_STEPS))
 
 ci:
@@ -99,18 +99,18 @@ ci/signoff_spare_slice: ci/gated_sources
 ci/signoff_spare_top: ci/gated_sources
 	$(call ci_step,signoff_spare_top,$(call signoff_step,signoff_spare_top,signoff/sumbe_acc_spare.toml,--only $(SIGNOFF_ONLY)))
 
-ci/hold_base_sources: ci/grade
-	$(call ci_step,hold_base_sources,$(MAKE) --no-print-directory hold-base-src)
+ci/reset_gate_sources: ci/grade
+	$(call ci_step,reset_gate_sources,$(MAKE) --no-print-directory reset-gate-src)
 
-ci/signoff_hold_base_top: ci/hold_base_sources
-	$(call ci_step,signoff_hold_base_top,$(call signoff_step,signoff_hold_base_top,signoff/sumbe_acc_hold_base.toml,--only $(SIGNOFF_ONLY)))
+ci/signoff_reset_gate_top: ci/reset_gate_sources
+	$(call ci_step,signoff_reset_gate_top,$(call signoff_step,signoff_reset_gate_top,signoff/sumbe_acc_reset_gate.toml,--only $(SIGNOFF_ONLY)))
 
-# Mutants in the patched configuration block, every other module kept as written.
-ci/mutants_hold_base_config: ci/hold_base_sources
-	$(call ci_step,mutants_hold_base_config,$(call signoff_step,mutants_hold_base_config,signoff/sumbe_acc_hold_base_config.toml,--only mutants))
+# Mutants in the logic that releases 1.5 and 1.6 change, every other module kept as written.
+ci/mutants_reset_gate_config: ci/reset_gate_sources
+	$(call ci_step,mutants_reset_gate_config,$(call signoff_step,mutants_reset_gate_config,signoff/sumbe_acc_reset_gate_config.toml,--only mutants))
 
-ci/hold_base_bench: ci/hold_base_sources
-	$(call ci_step,hold_base_bench,$(MAKE) --no-print-directory hold-base-bench)
+ci/reset_gate_bench: ci/reset_gate_sources
+	$(call ci_step,reset_gate_bench,$(MAKE) --no-print-directory reset-gate-bench)
 
 # SLICE THROUGH GLOBAL PLACEMENT
 # The checks of the global placement read placed.def, which the detailed
@@ -153,6 +153,6 @@ ci/signoff_slice: | ci/signoff_gated_slice
 ci/eco_step: | ci/signoff_slice
 ci/signoff_spare_slice: | ci/signoff_gated_top
 ci/signoff_spare_top: | ci/signoff_scan_clock_top
-ci/signoff_hold_base_top: | ci/signoff_spare_slice
-ci/mutants_hold_base_config: | ci/signoff_hold_base_top
-ci/hold_base_bench: | ci/eco_step
+ci/signoff_reset_gate_top: | ci/signoff_spare_slice
+ci/mutants_reset_gate_config: | ci/signoff_reset_gate_top
+ci/reset_gate_bench: | ci/eco_step
