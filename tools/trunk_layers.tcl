@@ -1,9 +1,11 @@
 # CLOCK TRUNK LAYERS
-# A trunk is every clock net above the leaf buffers: one that a clock port
-# drives, or that feeds a tree cell other than a leaf buffer, or a hardened
-# slice. Every trunk gets the layers in TRUNK_LAYERS as a per-net range,
-# which the global and detailed routers and the later repairs keep to, pin
-# access excepted, and which nets behind new buffers take over. The global
+# The trunks of releases 1.0 to 1.5: the nets that a clock port drives, or
+# that feed a tree cell other than a leaf buffer, or a hardened slice. A net
+# whose tree loads are all leaf buffers is left out, although it lies above
+# them; release 1.6's stages take the corrected rule from
+# tools/eco/trunk_layers.tcl. Every such trunk gets the layers in
+# TRUNK_LAYERS as a per-net range, which the global and detailed routers and
+# the later repairs keep to, pin access excepted, and which nets behind new buffers take over. The global
 # router's clock layer range alone reaches only clock nets without register
 # or gate pins. A trunk that also feeds clock gates keeps them: a leaf buffer
 # ahead of each such gate delayed half of the slice's flops by 30 ps.
