@@ -1,7 +1,7 @@
 Sumbe-ACC design review
 =======================
 
-The plan was broken against concrete cases worked through it step by step: area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's hazards. Each row is a fault shown by such a case, with its fix or the reason for none, and the testbench run (``+test=NAME``) or layout run that covers it. DR-1 to DR-11 come from the first review of the plan, DR-12 to DR-16 from a second review, and DR-17 to DR-21 from recomputing the budgets while the plan and the interface were written. DR-22 to DR-24 are faults found while the design was built. DR-25 to DR-30 come from a review of the release 1.1 ECO, whose reviewer got the requirements, the interface and the ECO's plan and worked the new label rule through them. DR-31 to DR-36 come from a review of the release 1.2 ECO, whose reviewer got the requirements, the plan, the interface and the ECO's plan, patch and stage script, and worked the gated clocks through them on the stage's first built layout. DR-37 to DR-40 come from a review of the release 1.4 plan, which worked the spare-cell groups through the requirements, the plan, the integration notes, the release 1.3 record and configuration, and sign-off's notes on frozen, equivalence and ECOs. The plan and the interface carry the fixes below.
+The plan was broken against concrete cases worked through it step by step: area and pin counts against the floorplan, timing budgets across the levels and corners, the clock and power plans, and the design's hazards. Each row is a fault shown by such a case, with its fix or the reason for none, and the testbench run (``+test=NAME``) or layout run that covers it. DR-1 to DR-11 come from the first review of the plan, DR-12 to DR-16 from a second review, and DR-17 to DR-21 from recomputing the budgets while the plan and the interface were written. DR-22 to DR-24 are faults found while the design was built. DR-25 to DR-30 come from a review of the release 1.1 ECO, whose reviewer got the requirements, the interface and the ECO's plan and worked the new label rule through them. DR-31 to DR-36 come from a review of the release 1.2 ECO, whose reviewer got the requirements, the plan, the interface and the ECO's plan, patch and stage script, and worked the gated clocks through them on the stage's first built layout. DR-37 to DR-40 come from a review of the release 1.4 plan, which worked the spare-cell groups through the requirements, the plan, the integration notes, the release 1.3 record and configuration, and sign-off's notes on frozen, equivalence and ECOs. DR-44 to DR-46 are faults of release 1.5's design, checks and configurations found after its sign-off. The plan and the interface carry the fixes below.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +227,18 @@ The plan was broken against concrete cases worked through it step by step: area 
      - medium
      - The select takes ``config_write`` from behind a spare buffer, on the write net nearest that buffer. The change's own endpoints (``tile_base_q``, the new flop's D and SI, the next chain flop's SI) are held to the limits with their margins reported; every other endpoint, skew, insertion and drop are held to 1 ps and 0.01%.
      - Sign-off's slack of ``sumbe_acc_hold_base``, the stage's slack of every other endpoint before and after, and the flat timing check on release 1.5, with the change's endpoints listed.
+   * - DR-44
+     - A low pulse on ``rst_n`` that holds no rising ``clk`` edge cleared the synchronizer but not the ready flop or the east registers, whose resets are synchronous, and the gates on ``west_ready`` and the east outputs took the pin alone, so they opened again at release. A beat offered then was taken at the next edge and lost, and the east beat that was on the port showed again until that edge. DR-22 had covered a pulse across one edge only.
+     - high
+     - Each gate takes the pin ANDed with a synchronizer's output, which falls with the pin and rises at the second edge after release. The east outputs get a synchronizer of their own beside them, since the path from the west one to ``east_data`` missed the 470 ps output budget by 79.9 ps (plan, Release 1.6 ECO).
+     - ``+test=reset_pulse`` and ``+test=reset_pulse_drain`` on release 1.6's bench, pulses in the high and the low phase and across the falling edge, and ``make reset-gate-bench``, which fails every run on release 1.5's RTL.
+   * - DR-45
+     - The trunk check and the hook that gives trunks their layers counted a net as a trunk only when it fed a tree cell other than a leaf buffer, so a net whose tree loads were all leaf buffers was judged as a leaf and got no layer range: 68 slice trunks and 195 top trunks were measured of 152 and 325.
+     - high
+     - The check and release 1.6's hook count every clock net that feeds a buffer or inverter of the tree, a slice, or a clock gate with such a cell behind it. Release 1.6's stages route again the 4 slice trunks and 20 top trunks that then fail, with the nets near them free to move.
+     - The trunk check on both levels of release 1.6, and its planted faults: ``clknet_5_0__f_clk`` in the slice and ``clknet_9_0__f__5171_`` at the top, nets that only the corrected rule counts, each seen to fail with their trunk-layer wires on M3.
+   * - DR-46
+     - Release 1.5's focused mutant draw kept ``acc_crossbar`` on the reason that the release changes ``acc_config`` alone, while its patch also changes the crossbar, which carries bit 33, and the top. The draw meant for that change never mutated the line that carries ``hold_base``.
+     - medium
+     - The crossbar is drawn in release 1.5's and release 1.6's focused configurations. Survivors got better tests where a legal stimulus tells them apart (``+test=port_bursts``, ``+test=config_quiet``); the rest are listed with the reason none can (runs/ record of release 1.6).
+     - ``signoff run --only mutants`` on ``sumbe_acc_hold_base_config`` and ``sumbe_acc_reset_gate_config``, and CI's focused draw.

@@ -78,12 +78,34 @@ How a later change uses them:
 - A spare flop is already clocked: its CLK sits on a leaf net of the tree, one spare flop a leaf, so it needs no clock wiring and keeps the tree's balance. Its D is cut from the low net and wired to the new logic. In the slice, every spare flop's leaf lies behind a clock gate of the touched rows or the slot FIFOs (no ungated leaf there has room), so the flop is clocked only when that gate's row or lane is enabled; a change that needs a free-running clock moves CLK in metal to an ungated leaf and checks that leaf's limits. At the top, 38 of the 62 spare flops sit on ungated leaves.
 - To put a spare flop on a chain, cut its SI and SE from the low net, wire SE to the nearest ``scan_en`` branch, and splice it between two neighbouring flops of a chain: the earlier flop's QN into the spare's SI, and the spare's QN into the later flop's SI. The chain grows by one flop and, since ``SDFHx1`` has only QN, its inversion count changes parity, which the test program must follow; the project's floorplan and scan check then expects that flop on the chain, so its name leaves the spare list.
 
+Release 1.6
+-----------
+
+Release 1.6 mends the reset of the west and east ports. A low pulse on ``rst_n`` of 100 ps or more is now a full reset, also one that holds no rising ``clk`` edge: ``west_ready`` stays low until the fifth edge after release, and the east outputs stay zero until a new drain (Reset below). In releases 1.0 to 1.5 such a pulse let a beat be taken and lost at release, and showed the east beat that had been on the port until the next edge. The clock trunks of both levels also keep to their layers under the corrected rule, which counts every clock net above the leaf buffers (152 nets in the slice, 325 at the top).
+
+The current hand-off is ``build/handoff/acc_slice_trunk`` for the slice and ``build/handoff/sumbe_acc_reset_gate`` for the block, twenty files each under the names ``acc_slice`` and ``sumbe_acc``. The slice is release 1.4's spare slice changed in metal and vias alone: 4 trunks are routed again on M5 and M6 and 88 nets near them move, on M1 to M6 and V1 to V5, and its abstract is release 1.2's line for line. The block is release 1.5's top with five cells added by the east outputs and 235 nets rerouted on M1 to M7 and V1 to V6, so its base layers change too. No start cell moves, and ports, pins, pin order, outline and the clock tree are release 1.5's, the two new flops on one leaf excepted, as sign-off's ``frozen`` check proves.
+
+Cells used and added at the top (the stage's list ``spare_edits.tsv`` holds release 1.5's spares and this one):
+
+=========================================== ============================ ==========================================================
+Cell                                        Master                       Use
+=========================================== ============================ ==========================================================
+``spare_west_nand0``                        ``NAND2x1_ASAP7_75t_SL``     spare, ``rst_n`` ANDed with the west synchronizer, inverted, into ``west_ready``'s gate
+``u_east_reset_sync.first_q$_DFF_PN0_``     ``DFFASRHQNx1_ASAP7_75t_R``  new, first stage of the east synchronizer
+``u_east_reset_sync.second_q$_DFF_PN0_``    ``DFFASRHQNx1_ASAP7_75t_R``  new, second stage
+``u_east_reset_sync._05_``                  ``INVx1_ASAP7_75t_R``        new, between the stages
+``u_east_reset_sync.tie_high``              ``TIEHIx1_ASAP7_75t_R``      new, D and set of both stages
+``u_east_reset_gate``                       ``OR2x4_ASAP7_75t_R``        new, inverted pin or the second stage's QN, at the root of the east gate tree
+=========================================== ============================ ==========================================================
+
+Left at the top: 452 of the 465 spare cells. The west group gave its first ``NAND2`` and keeps its second, so 30 of the 31 groups still hold every kind of spare, as in release 1.5. The scan chains are release 1.5's: the two new flops have an asynchronous clear and stay out of them, like the west synchronizer's.
+
 Release 1.5
 -----------
 
 Release 1.5 adds the configuration field ``hold_base`` at bit 33 of a configuration beat (Sumbe-ACC interface, West beats). While it is 1, a tile-end beat leaves the tile base as it is, as in release 1.0; while it is 0, which reset gives, the base steps as in releases 1.1 to 1.4. Bits 34 to 127 of a configuration beat are reserved and must be written as 0. Release 1.5 reads bit 33, so firmware that leaves it undefined would lose the step with no error. We ask the firmware owners to confirm that every configuration beat writes bit 33 as 0, or as the ``hold_base`` they mean, before the metal masks are ordered.
 
-The current hand-off is ``build/handoff/acc_slice_spare`` for the slice, which release 1.5 keeps from release 1.4, and ``build/handoff/sumbe_acc_hold_base`` for the block, twenty files each under the names ``acc_slice`` and ``sumbe_acc``. The block is release 1.4's routed top changed in metal and vias alone: no cell is added, removed, resized or moved, the fill stays, and ports, pins, pin order, outline and the clock tree are release 1.4's, as sign-off's ``frozen`` check proves. The change rewires 27 nets on M1 to M7 and the vias V1 to V6, so the masks of those layers change; the base layers, M8, M9 and V7 to V8 stay.
+Release 1.5's hand-off is ``build/handoff/acc_slice_spare`` for the slice, which release 1.5 keeps from release 1.4, and ``build/handoff/sumbe_acc_hold_base`` for the block, twenty files each under the names ``acc_slice`` and ``sumbe_acc``. The block is release 1.4's routed top changed in metal and vias alone: no cell is added, removed, resized or moved, the fill stays, and ports, pins, pin order, outline and the clock tree are release 1.4's, as sign-off's ``frozen`` check proves. The change rewires 27 nets on M1 to M7 and the vias V1 to V6, so the masks of those layers change; the base layers, M8, M9 and V7 to V8 stay.
 
 Spares used (the stage's list ``spare_edits.tsv``, which the spare and scan checks read):
 
@@ -240,9 +262,9 @@ Inputs are timed as driven by ``BUFx4_ASAP7_75t_R``, so the chip drives each inp
 Reset
 -----
 
-``rst_n`` is active low, asserted asynchronously and released through a two-flop synchronizer inside the block. While it is low, ``west_ready`` is low and the east outputs are zero. Reset clears the touched flags, abandons any drain, empties the queues and restores the configuration reset values (tile base 0, saturation on). Accumulated sums are lost. After release the slices leave reset at the fourth edge, and ``west_ready`` rises at the fifth (``+test=test_mode`` counts five edges of either clock).
+``rst_n`` is active low, asserted asynchronously and released through two-flop synchronizers inside the block, one at the west edge and, from release 1.6, one beside the east outputs. While it is low, ``west_ready`` is low and the east outputs are zero, and both stay so until the synchronizers release. Reset clears the touched flags, abandons any drain, empties the queues and restores the configuration reset values (tile base 0, saturation on). Accumulated sums are lost. After release the slices leave reset at the fourth edge, and ``west_ready`` rises at the fifth (``+test=test_mode`` counts five edges of either clock). From release 1.6 a low pulse of 100 ps or more is a full reset, whether or not a rising ``clk`` edge falls inside it (``+test=reset_pulse`` and ``+test=reset_pulse_drain``). The synchronizers' flops need 50 ps low on their clear at SS at the 23 to 29 ps transitions of those pins, the kit's minimum pulse width, and the pin's falling and rising delays to the east synchronizer differ by 3.9 ps at SS, so 100 ps leaves half the pulse as margin. In releases 1.0 to 1.5 only a pulse that holds a rising edge is a full reset: a shorter one reopens ``west_ready`` at release, so a beat offered then is taken and lost, and shows the east beat that was on the port until the next edge.
 
-The constraints bound every path from ``rst_n`` to one period, so that the whole block sees an assertion within a cycle, and the path to ``west_ready`` to 300 ps. Top sign-off measured 146.4 ps from ``rst_n`` to ``west_ready`` and 562.5 ps to the east outputs at SS. If ``rst_n`` falls less than 300 ps before a clock edge, the array can still see ``west_ready`` high at that edge or see it change in its setup window. The chip should therefore reset the array's west-port logic with the same ``rst_n``, so that a beat taken at that edge is lost with the reset on both sides.
+The constraints bound every path from ``rst_n`` to one period, so that the whole block sees an assertion within a cycle, and the path to ``west_ready`` to 300 ps. At SS, release 1.6's stage measured 126.7 ps from ``rst_n`` to ``west_ready`` on extracted wires, and its sign-off 633.1 ps to the east outputs, whose bound is the period less their 470 ps output budget (release 1.5's sign-off: 146.4 and 562.5 ps). If ``rst_n`` falls less than 300 ps before a clock edge, the array can still see ``west_ready`` high at that edge or see it change in its setup window. The chip should therefore reset the array's west-port logic with the same ``rst_n``, so that a beat taken at that edge is lost with the reset on both sides.
 
 Four pins decide whether a reset takes effect, and the chip holds them as follows.
 
@@ -261,7 +283,7 @@ Four pins decide whether a reset takes effect, and the chip holds them as follow
    * - ``scan_en``
      - 0, because a scan flop in shift takes its scan input and ignores the reset in its functional logic.
 
-The synchronizer's flops are outside the scan chains.
+The synchronizers' flops are outside the scan chains.
 
 Multiplier array
 ----------------

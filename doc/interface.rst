@@ -105,6 +105,7 @@ Reset
 The block has one clock domain, so reset acts on all of it at once.
 
 - ``west_ready`` is forced low by ``rst_n`` itself, without waiting for a clock edge, so no beat is taken at an edge that ``rst_n`` falls more than 300 ps ahead of. The integration notes ask the multiplier array to take the same reset.
+- A low pulse of 100 ps or more on ``rst_n`` is a full reset, also one that holds no rising ``clk`` edge. In releases 1.0 to 1.5 only a pulse that holds a rising edge is one, and a shorter pulse lets ``west_ready`` and the east outputs open again at its release.
 - While ``rst_n`` is low and for the cycles after release that the block needs to clear itself, ``east_valid`` is low and the east outputs are zero.
 - Reset clears every touched flag, abandons any drain, empties every queue and restores the configuration reset values. Accumulated sums are lost.
 - ``west_ready`` rises only after every slice has left reset. The first beat offered then is taken normally.

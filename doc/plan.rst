@@ -239,14 +239,14 @@ Clocks, reset and test
 
 - ``clk`` (1.176 ns) and ``scan_clk`` (10 ns) meet in one clock mux wrapper at the top, selected by ``test_mode``. The mux is built from two named kit cells (``INVx2`` and ``AO22x2``), which synthesis keeps. ``func`` and ``shift`` fix ``test_mode`` by case analysis, so only one clock propagates. The flow's own mode leaves ``test_mode`` free, so that its net to the clock gates gets buffered, and holds the mux's select pins instead. The two clocks are never active together.
 - ``rst_n`` is asserted asynchronously and synchronized at the top by a two-flop synchronizer wrapper. The synchronized reset is registered and sent to each slice, which takes it into its input flop and uses it as a synchronous reset. The top's own logic takes the synchronizer's output ANDed with its registered copy, so a reset pulse across a single edge reaches it at that edge. Datapath flops have no reset.
-- ``west_ready`` is the ready flop ANDed with the asynchronously asserted output of the synchronizer, so it falls as soon as reset is asserted. It rises no earlier than the slices' reset ends. The path from ``rst_n`` to ``west_ready`` is bound to 300 ps in the constraints (Sumbe-ACC design review, DR-20).
+- ``west_ready`` is the ready flop ANDed with ``rst_n`` and the synchronizer's output, so it falls as soon as reset is asserted and stays low until the synchronizer releases. It rises no earlier than the slices' reset ends. The path from ``rst_n`` to ``west_ready`` is bound to 300 ps in the constraints (Sumbe-ACC design review, DR-20). The east outputs are gated the same way by a second synchronizer beside them (Release 1.6 ECO below). In releases 1.0 to 1.5 both gates took ``rst_n`` alone.
 - The functional slice ports (``prod*``, ``cfg_saturate``, ``drain_*``, ``rst_n``) are flops at the slice edge. ``scan_en`` and ``test_mode`` are buffered straight to their loads, and ``scan_in`` and ``scan_out`` are a chain's first input and last output.
 - Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``acc_clock_gate``, with the test enable on ``test_mode``. They gate the touched rows, the port FIFOs, the slot FIFO and the sort stages.
 - From release 1.2, each register file's ``rclk`` and ``wclk`` also come through a clock gate in ``acc_sram``, enabled by the bank's read and write enable, with ``test_mode`` holding both open (Release 1.2 ECO below). In releases 1.0 and 1.1 both pins take ``clk`` directly.
 - ``scan_clk`` enters at the foot of the spine's channel and runs 85 um on M7 to ``scan_clock_buffer``, which drives the clock mux. From release 1.3 that buffer is a ``BUFx8``, whose small input pin keeps the port net's transition under 60 ps with the constraints' ``BUFx4`` driver (Release 1.3 ECO below).
-- Full scan. Flops are swapped for ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitched by location after the first global placement. Each slice has 4 chains and the top 8, which gives ``scan_in[39:0]`` and ``scan_out[39:0]``. The synchronizer's flops have an asynchronous clear, for which the kit has no scan flop, so they stay out of the chains and no chain ends on the first stage.
+- Full scan. Flops are swapped for ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitched by location after the first global placement. Each slice has 4 chains and the top 8, which gives ``scan_in[39:0]`` and ``scan_out[39:0]``. The synchronizers' flops have an asynchronous clear, for which the kit has no scan flop, so they stay out of the chains and no chain ends on a first stage.
 
-The slice's 3,961 scan flops form chains of 991, 991, 991 and 988 flops, and the top's 6,128 (the two synchronizer flops stay plain) form eight chains of 766. A load at 100 MHz takes 9.9 us.
+The slice's 3,961 scan flops form chains of 991, 991, 991 and 988 flops, and the top's 6,128 (the synchronizer flops stay plain, two until release 1.5 and four from release 1.6) form eight chains of 766. A load at 100 MHz takes 9.9 us.
 
 After ``rst_n`` rises the reset needs two edges in the synchronizer, one in the top's reset register and one at each slice's input, so the slices leave reset at the fourth edge and ``west_ready`` can rise from the fifth. The clock must run during reset, since the slices see reset only through registers.
 
@@ -699,3 +699,30 @@ Sign-off
 ~~~~~~~~
 
 The configuration ``sumbe_acc_hold_base`` has the top's locked limits and a frozen table on release 1.4's routed top that keeps ports, pins, pin order, outline, placement, the clock tree and ``base_layers``, with no exception. The goals are 0 cells added, removed, resized and moved, at most 27 nets rerouted, 6,131 registers (release 1.4's 6,130 and the used spare flop), and at most 260 mW. Equivalence compares the routed netlist with the netlist synthesized from the patched RTL.
+
+Release 1.6 ECO
+---------------
+
+Release 1.6 mends two faults of release 1.5 on its routed top and on release 1.4's spare slice. A reset pulse with no rising ``clk`` edge inside it reopened ``west_ready`` and the east outputs at release, before the registers behind them were reset (DR-44). The trunk rule left out the last clock level above the leaf buffers (DR-45).
+
+Reset gates
+~~~~~~~~~~~
+
+Each port gate now takes the pin ANDed with a synchronizer's output (``eco/reset_gate.patch``). The output falls with the pin and rises at the second edge after release, so a pulse that holds no edge still keeps both ports closed until the ready flop and the east registers have been reset at the first edge.
+
+- ``west_ready`` takes the synchronizer at the west edge. A spare ``NAND2`` of the west group (SLVT) joins the pin's buffer and the synchronizer's output and takes the place of the inverted pin at the ``NOR2`` that makes ``west_ready``. The synchronizer's own clear keeps the pin alone.
+- The east outputs take a synchronizer of their own (``u_east_reset_sync``), placed at the east end of the pin's repeater chain, about 467 um from the west one. The first trial gated them from the west synchronizer through one spare ``NAND2`` at the head of the chain, and the path from its second flop to ``east_data`` then missed setup by 79.9 ps: 694 ps of launch, chain and gate tree against 614 ps left by the 470 ps output budget, the 35 ps uncertainty and the derates on the clock. A second synchronizer beside the outputs leaves that path 204.8 ps of slack. An ``OR2x4`` of the chain's inverted pin and the new synchronizer's QN drives the root of the east gate tree, and the chain's last inverter moves onto its input.
+
+The stage (``flow/sumbe_acc/reset_gate.tcl``) finds both gates by structure: it follows the pin's repeater tree, keeps the branches that reach the synchronizer's clear, and sorts the other loads by the ports in their cone. It adds the east synchronizer's two ``DFFASRHQNx1`` flops, its inverter and tie cell and the ``OR2x4`` (five cells, placed into fill cleared within 5 um with every start cell locked, and the nets whose M1 and M2 wires run over them routed again) and clocks both flops from the nearest leaf net with room (11 loads before, 13 after). No start cell moves. Like the west synchronizer, the new flops have an asynchronous clear, which no scan flop of the kit has, so they stay out of the chains.
+
+Clock trunks
+~~~~~~~~~~~~
+
+A trunk is every clock net above the leaf buffers. The check and the hook of releases 1.0 to 1.5 counted a net only when it fed a tree cell other than a leaf buffer, so a net whose tree loads were all leaf buffers was left out. The corrected rule counts every clock net that feeds a buffer or inverter of the tree, leaf or not, a hardened slice, or a clock gate with such a cell behind it, so that leaf nets are only the outputs of leaf buffers and clock gates. It counts 152 trunks in the slice (68 before) and 325 at the top (195 before).
+
+Release 1.6's stages run the corrected check on their start and route every trunk that fails it again, with every trunk on its layer range (``tools/eco/trunk_layers.tcl``): 4 in the slice (``flow/acc_slice/trunks.tcl``) and 20 at the top. The nets with wire on the trunk layers or the layer below within 2 um of those trunks' pins are left free to move, and every other net is held. With every other net held, 3 of the slice's 4 and 18 of the top's 20 passed, and the rest kept 0.4 to 2.3 um of lower metal between pins that lie close together, also when the router took them first. With the nets near them free, the router moved 88 of those nets in the slice and 196 at the top, and every trunk passes at both levels.
+
+Sign-off
+~~~~~~~~
+
+``acc_slice_trunk`` keeps release 1.2's patched netlist as its reference and a frozen table on release 1.4's spare slice with ``base_layers``: 0 cells changed, 92 nets rerouted (the 4 trunks and the 88 nets that moved), 3,961 registers. Its abstract equals release 1.2's line for line. ``sumbe_acc_reset_gate`` proves the routed netlist equal to the netlist synthesized from the patched RTL, over the new slice's views, with a frozen table on release 1.5's top that keeps ports, pins, pin order, outline, placement and the clock tree, the east synchronizer's flops excepted as new sinks of one leaf. Its goals are 5 cells added, none removed, resized or moved, 235 nets rerouted (the 13 nets of the gates, 6 of them new, the 6 nets whose M1 and M2 wires crossed the new cells, the 20 trunks and the 196 nets that moved) and 6,133 registers.
