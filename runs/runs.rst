@@ -527,7 +527,30 @@ Each layout and sign-off run whose log we kept has one row below, the slice firs
      - 8,001.0 in cells
      - 67,070
 
-The current databases are those of the release 1.4 sign-off run (a clean clone of 968e525), which rebuilt slice run 11, top run 18, release 1.1's ECO of the top, release 1.2's ECO of the slice and release 1.3's edit of the top from an empty build folder, with the sign-off figures of the release 1.3 sign-off run, and ran release 1.4's spare stages on the slice and the top. The ECO rows give the flow's setup slack after the ECO's repair, on extracted wires, in place of WNS, and the hold slack of the same report. Trials 2 and 5 are in the ECO's record. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
+   * - slice trunk stage
+     - release 1.6 sign-off
+     - clean clone of 27d319b, trunk stage on release 1.4's spare slice
+     - SIGNOFF PASS, 29 checks
+     - +9.5 / none
+     - +4.2
+     - not measured
+     - 19 (12 edges) in the edit's global route
+     - 0
+     - 3,765.3 in cells
+     - 25,435
+   * - top reset gates and trunks
+     - release 1.6 sign-off
+     - clean clone of 27d319b, stage on release 1.5's top over the trunk slice
+     - SIGNOFF PASS, 30 checks
+     - +29.8 / none
+     - +9.8
+     - not measured
+     - 92 (62 edges) in the edit's global route
+     - 0
+     - not measured
+     - 67,075
+
+The current databases are those of the release 1.6 sign-off run (a clean clone of 27d319b, run C of its record), which rebuilt every release from an empty build folder with hand-offs equal to the digest table's and ran release 1.6's stages. The release 1.4 sign-off run (a clean clone of 968e525) had rebuilt slice run 11, top run 18, release 1.1's ECO of the top, release 1.2's ECO of the slice and release 1.3's edit of the top from an empty build folder, with the sign-off figures of the release 1.3 sign-off run, and ran release 1.4's spare stages on the slice and the top. The ECO rows give the flow's setup slack after the ECO's repair, on extracted wires, in place of WNS, and the hold slack of the same report. Trials 2 and 5 are in the ECO's record. Top run 14 and slice run 8 were the databases before them, and top runs 9 and 13 and slice run 3 before those. Hold at the finish, from the flow's final report, was -368.8 ps in top run 5, +3.4 ps in run 8 and +9.9 ps in run 9. The DRC figure of a sign-off row is the router's count, and the DRC deck judged no marker there beyond the classes that stock blocks also break.
 
 Records of the runs that decided something:
 
@@ -550,3 +573,4 @@ Records of the runs that decided something:
 - Release 1.3 ECO (``scan_clock_release_1_3.rst``), the edit on release 1.1's routed top that sized down the scan clock's first buffer, its two trials and the figures before and after.
 - Release 1.4 spare groups (``spare_release_1_4.rst``), the spare stages on release 1.2's slice and release 1.3's top, their trials and the figures before and after.
 - Release 1.5 ``hold_base`` (``hold_base_release_1_5.rst``), the metal-only stage on release 1.4's top, its four trials, the figures before and after, and the timing of the clean ``make signoff``.
+- Release 1.6 reset gates and clock trunks (``reset_gate_release_1_6.rst``), the stages on release 1.5's top and release 1.4's spare slice, their trials, the figures before and after, and the clean ``make signoff``.

@@ -41,6 +41,20 @@ acc_slice_spare,setup_slack_ns,0.009122
 acc_slice_spare,synth_cells,17488
 acc_slice_spare,timed_endpoints,17788
 acc_slice_spare,wire_length_um,227888
+acc_slice_trunk,bench_drain_cycles,1864
+acc_slice_trunk,bench_sustained_rate,7.813
+acc_slice_trunk,cell_area_um2,3765.34
+acc_slice_trunk,core_area_um2,9630.5
+acc_slice_trunk,die_area_um2,10527.7
+acc_slice_trunk,excepted_endpoints,0
+acc_slice_trunk,exceptions,4
+acc_slice_trunk,hold_slack_ns,0.004238
+acc_slice_trunk,period_ns,1.176
+acc_slice_trunk,power_mw,18.7019
+acc_slice_trunk,setup_slack_ns,0.009518
+acc_slice_trunk,synth_cells,17488
+acc_slice_trunk,timed_endpoints,17788
+acc_slice_trunk,wire_length_um,227892
 sumbe_acc,bench_drain_cycles,1864
 sumbe_acc,bench_sustained_rate,7.813
 sumbe_acc,cell_area_um2,7923.89
@@ -101,6 +115,21 @@ sumbe_acc_hold_base,setup_slack_ns,0.029919
 sumbe_acc_hold_base,synth_cells,44106
 sumbe_acc_hold_base,timed_endpoints,26478
 sumbe_acc_hold_base,wire_length_um,686836
+sumbe_acc_reset_gate,bench_drain_cycles,1864
+sumbe_acc_reset_gate,bench_sustained_rate,7.813
+sumbe_acc_reset_gate,cell_area_um2,8001.97
+sumbe_acc_reset_gate,core_area_um2,32538.2
+sumbe_acc_reset_gate,die_area_um2,129547
+sumbe_acc_reset_gate,excepted_endpoints,1229
+sumbe_acc_reset_gate,exceptions,9
+sumbe_acc_reset_gate,hold_slack_ns,0.009815
+sumbe_acc_reset_gate,max_delays_ns,12.066
+sumbe_acc_reset_gate,period_ns,1.176
+sumbe_acc_reset_gate,power_mw,166.982
+sumbe_acc_reset_gate,setup_slack_ns,0.029759
+sumbe_acc_reset_gate,synth_cells,44137
+sumbe_acc_reset_gate,timed_endpoints,26484
+sumbe_acc_reset_gate,wire_length_um,686976
 sumbe_acc_scan_clock,bench_drain_cycles,1864
 sumbe_acc_scan_clock,bench_sustained_rate,7.813
 sumbe_acc_scan_clock,cell_area_um2,7939.99
