@@ -91,7 +91,7 @@ Run C, the clean ``make signoff SIGNOFF_FLAGS=--record`` of 27d319b, exited 0 in
    PASS fault trunks_low_metal clknet_5_0__f_clk: FAIL trunk clknet_5_0__f_clk: 26.9 um, 7.38 um below M5 at pins, 19.521 um and 0 vias below M5 away from pins
    PASS fault trunks_low_metal clknet_9_0__f__5171_: FAIL trunk clknet_9_0__f__5171_: 52.3 um, 5.87 um below M6 at pins, 27.546 um and 0 vias below M6 away from pins
 
-``signoff run --release`` then passed on both levels in run C's clone, each with an output folder of its own (``SIGNOFF PASS acc_slice_trunk: 30 passed``, record 16 of 16; ``SIGNOFF PASS sumbe_acc_reset_gate: 31 passed``, record 17 of 17). The top's release run took 2,367 s in its DRC check beside the slice's release run and CI.
+``signoff run --release`` then passed on both levels in run C's clone, each with an output folder of its own (``SIGNOFF PASS acc_slice_trunk: 30 passed``, record 16 of 16; ``SIGNOFF PASS sumbe_acc_reset_gate: 31 passed``, record 17 of 17). The top's release run ended its DRC check 2,367 s after it started, beside the slice's release run and CI.
 
 The old check passed the slice's planted case (``clock network: 68 trunk nets, 341 leaf nets``, ``CHECK PASS``), since it counted ``clknet_5_0__f_clk`` as a leaf net.
 
@@ -182,4 +182,4 @@ What failed or went unchecked
 - The shortest full-reset pulse of 100 ps rests on the kit's minimum pulse width on the clear pins and on the rising and falling delays of the pin's chain timed at SS only; no simulation of the netlist with a short pulse was run.
 - The stage reports ``rst_n`` to ``west_ready`` from its own timing; sign-off's reports list only the worst paths of the group, which end at the east outputs.
 - The edit sessions' global routes left overflow on 12 edges (19) in the slice and 62 edges (92) at the top; the detailed routes closed with no violation, and sign-off's routing and DRC checks passed at both levels.
-- CI with release 1.6's steps is recorded in the README.
+- CI with release 1.6's steps (``make ci`` through ``.ci/run`` in a fresh clone of 84c91d9 with an empty HOME) passed 24 of 24 steps in 1,470 s, for its first 19 minutes beside the top's release run; it was not timed on an idle machine.
