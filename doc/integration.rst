@@ -291,13 +291,13 @@ Multiplier array
 The west port is a valid/ready port. A beat is taken at an edge where ``west_valid`` and ``west_ready`` are both high, and at no other edge, so the array may change or withdraw a beat that has not been taken. ``west_ready`` comes from a flop, gated only by reset, so it has no path from the west inputs, and the array may compute ``west_valid`` from it.
 
 - Peak intake is one beat of eight products a cycle while no slice port gets more than one product a beat (Sumbe-ACC interface, Slice ports). On uniformly spread coordinates the block sustains at least seven products a cycle with ``west_valid`` held high.
-- ``west_ready`` stays low from the cycle after a tile-end beat until that tile's last east beat, and rises in the cycle after it. A dense tile drains in about 2,176 cycles, and an empty one in 128.
+- ``west_ready`` stays low from the cycle after a tile-end beat until that tile's last east beat, and rises in the cycle after it. A tile drains in about 17 cycles a dense row and 1 an empty row (2,176 and 128 cycles at ``ROWS_PER_SLICE = 16``).
 - ``west_ready`` can also be low around a configuration beat while the products ahead of it finish. The Sumbe-ACC interface (West beats) bounds that stall.
 
 East receiver
 -------------
 
-The east port has no ready, so the receiver must take a beat in each cycle in which ``east_valid`` is high. A tile leaves as one beat or more per row, rows 0 to 127 in order (0 to 63 at ``ROWS_PER_SLICE = 8``), with no idle cycle between its first and last beat. A row takes 1 to 17 beats. Without contention (Sumbe-ACC interface, Drain) the first beat comes within 20 cycles of the tile-end handshake. While ``east_valid`` is low, all east outputs are zero.
+The east port has no ready, so the receiver must take a beat in each cycle in which ``east_valid`` is high. A tile leaves as one beat or more per row, rows 0 to 8 x ``ROWS_PER_SLICE`` - 1 in order (0 to 127 at the planned ``ROWS_PER_SLICE = 16``), with no idle cycle between its first and last beat. A row takes 1 to 17 beats. Without contention (Sumbe-ACC interface, Drain) the first beat comes within 20 cycles of the tile-end handshake. While ``east_valid`` is low, all east outputs are zero.
 
 The tile base is a 32-bit label and has no effect on coordinates. The value in force when a tile-end beat is taken is shown on ``east_base`` with each beat of that tile, so the chip can use it to tell tiles apart or to address their output. A configuration beat sent after a tile-end beat labels the next tile.
 

@@ -122,28 +122,28 @@ Slice ports
 
 ``acc_slice`` holds ``ROWS_PER_SLICE`` rows, the rows whose ``row[2:0]`` equals its index. It has two product ports. Port 0 owns the columns with ``col[3] = 0`` and port 1 those with ``col[3] = 1``. Every functional input and output of the slice is a flop at its edge. The clock, test and scan pins are not registered.
 
-=================== ========= ====== ===============================================================
-Port                Width     Dir    Meaning
-=================== ========= ====== ===============================================================
-``clk``             1         in     clock, ``clk`` in functional mode and ``scan_clk`` in shift
-``rst_n``           1         in     synchronous reset, active low, from the top's reset register
-``test_mode``       1         in     clock gate test enable
-``scan_en``         1         in     scan shift enable
-``scan_in``         4         in     scan chain inputs
-``scan_out``        4         out    scan chain outputs
-``prodN_valid``     1         in     port N carries a product or a marker this cycle
-``prodN_marker``    1         in     the entry is the tile-end marker, other fields ignored
-``prodN_row``       log2(R)   in     local row, ``row[6:3]`` (``row[5:3]`` at R = 8)
-``prodN_col``       6         in     column without its port bit, ``{col[6:4], col[2:0]}``
-``prodN_value``     19        in     merged sum, two's complement
-``cfg_saturate``    1         in     saturation mode, stable while products are in the slice
-``drain_go``        1         in     send the head row
-``drain_len``       5         out    beats of the head row
-``drain_ready``     1         out    the head row can be sent back to back
-``drain_idle``      1         out    no drain is in progress
-``drain_valid``     1         out    a beat is shown
-``drain_data``      256       out    the beat, zero while ``drain_valid`` is low
-=================== ========= ====== ===============================================================
+=================== ============== ====== ===============================================================
+Port                Width          Dir    Meaning
+=================== ============== ====== ===============================================================
+``clk``             1              in     clock, ``clk`` in functional mode and ``scan_clk`` in shift
+``rst_n``           1              in     synchronous reset, active low, from the top's reset register
+``test_mode``       1              in     clock gate test enable
+``scan_en``         1              in     scan shift enable
+``scan_in``         4              in     scan chain inputs
+``scan_out``        4              out    scan chain outputs
+``prodN_valid``     1              in     port N carries a product or a marker this cycle
+``prodN_marker``    1              in     the entry is the tile-end marker, other fields ignored
+``prodN_row``       4 (3 at R = 8) in     local row, ``row[6:3]`` (``row[5:3]`` at R = 8)
+``prodN_col``       6              in     column without its port bit, ``{col[6:4], col[2:0]}``
+``prodN_value``     19             in     merged sum, two's complement
+``cfg_saturate``    1              in     saturation mode, stable while products are in the slice
+``drain_go``        1              in     send the head row
+``drain_len``       5              out    beats of the head row
+``drain_ready``     1              out    the head row can be sent back to back
+``drain_idle``      1              out    no drain is in progress
+``drain_valid``     1              out    a beat is shown
+``drain_data``      256            out    the beat, zero while ``drain_valid`` is low
+=================== ============== ====== ===============================================================
 
 R is ``ROWS_PER_SLICE``. The product ports have no ready. A port delivers at most one entry a cycle, a product's coordinate appears at most once in one cycle across both ports, and the marker arrives on both ports after the products ahead of it.
 
